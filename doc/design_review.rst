@@ -1,0 +1,186 @@
+Tiber-TMU design review
+=======================
+
+The plan was reviewed before design work by working concrete cases
+through it and recomputing its budgets. Every finding below was shown
+with a failing case, and the specification was fixed as stated.
+Findings 12 to 16 were found later in the revised specification.
+
+Tests are runs of the top-level testbench, named by their plusargs. The
+messages model and the pipeline model are the Murphi models run by
+``make model``. Flow runs are recorded in ``runs/``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 40 8 36 12
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - 1
+     - Wildcard receives W1 (older) and W2 both match headers H1 and H2,
+       which issue two cycles apart. H2 picks W1 as its list winner
+       before H1's removal of W1 is known, the removal mask then leaves it
+       no candidate, and H2 is stored as unexpected while W2 stays
+       posted.
+     - high
+     - The whole list match vector is registered at E1, and the winner is
+       chosen between E1 and E2 with the previous operation's removal
+       masked and its insert added by a direct key compare.
+     - ``test=ordering``, pipeline model
+   * - 2
+     - An unexpected message in slot 0 is never received. Every later
+       message is matched and released, but the head stays at slot 0, no
+       credit returns and the parser stops with the tables nearly empty.
+     - high
+     - Host mode also starts when the message at the ring head is
+       unmatched and the ring is short of slots. The flush spills that
+       message and frees its slots.
+     - ``test=host_ring``, messages model
+   * - 3
+     - With every message starting in bank 0, 192 B messages make bank 0
+       serve four accesses in three cycles, and writer and reader settle
+       at 0.75 rows a cycle (360 Gb/s). 320 B and 448 B messages give
+       0.83 and 0.875.
+     - high
+     - Each message starts in the bank after the previous message's last
+       row and carries its start bank, so the writer alternates banks on
+       every row.
+     - ``test=workload`` with 64 B, 192 B, 448 B and 512 B messages and
+       rendezvous headers, its payload figure held to 480 Gb/s
+   * - 4
+     - A wildcard sweep that holds header issue for 256 cycles cuts the
+       match rate to 52 to 206 M/s at one wildcard in 16 to 100
+       operations. It also reads UMQ on the edge on which the previous
+       header's insert writes it, so a bin swept before that insert
+       misses a message that arrived ahead of the receive.
+     - high
+     - The sweep starts after the previous operation's write, uses only
+       free UMQ read slots and bins with valid entries, and headers keep
+       issuing. A header that misses during the sweep and matches the
+       receive becomes a late candidate.
+     - ``test=wildcard``, pipeline model, ``test=workload`` (match rate
+       with wildcards present)
+   * - 5
+     - A header spilled just ahead of a resume on the header stream
+       leaves the host holding a message younger than one still in UMQ,
+       so the wrong message is matched. A post sent just after the resume
+       is returned while its matching header then enters UMQ.
+     - high
+     - Host mode flushes both tables on entry. The resume travels on the
+       command stream with the count of host-mode completions consumed,
+       and is refused if the block has issued more.
+     - messages model, ``test=host_list`` (refused and accepted resume
+       with traffic in flight)
+   * - 6
+     - After a block reset in mid-traffic the block returns 256 credits
+       to a parser that still holds 56, and the rest of an interrupted
+       payload is framed as the next message's.
+     - high
+     - A block reset is a reset of its interfaces. The parser clears its
+       credits and restarts framing at a message boundary, the host
+       treats its posted receives as returned, and a return of 256
+       credits always means an empty ring.
+     - ``test=reset`` (mid-traffic, and an access in the first cycle
+       after reset)
+   * - 7
+     - A wildcard receive stamped 0 and an exact receive posted 40,000
+       inserts later are both stored when their message arrives, and the
+       modulo compare picks the younger. A scrubber lag of up to 255
+       inserts also lets a list entry that has just aliased beat an older
+       bin entry.
+     - medium
+     - An entry whose age reaches the age limit (2^14 at most) starts
+       host mode, which empties the tables, so every live age stays below
+       2^15 and the compare is exact.
+     - ``test=host_age``, pipeline model at a small stamp width
+   * - 8
+     - The kit's model of fakeram_256x128 ORs each write into an array
+       that starts unknown, so reused ring rows and table entries read
+       back wrong.
+     - medium
+     - The project's own model of the macro, with a plain overwrite, is
+       named as its model. Valid flags are flops, so no SRAM needs
+       initialising.
+     - ``test=random,seed=1``, ``test=random,seed=2`` and
+       ``test=backpressure`` on RTL and netlists, with slot and entry
+       reuse
+   * - 9
+     - 60 mW of SRAMs over about 22,900 um2 draws 2.6 W/mm2. Fed at one
+       point per bump, the band's drop scales to about 4.4% against the
+       3% limit.
+     - medium
+     - Feed points along each M9 strap under each pad, denser M8 and M9
+       over the band, and the band's drop derived in the plan (Tiber-TMU
+       plan, Power and IR drop).
+     - sign-off ir check
+   * - 10
+     - An SRAM clock offset of 60 ps set at SS shrinks at FF while the
+       SRAMs' 50 ps input hold does not. Hold is then 10 to 40 ps short,
+       which needs some 8,000 hold buffers.
+     - medium
+     - The SRAM branch arrives at least 80 ps before the mean register
+       arrival at FF. The larger offset at SS is budgeted against the
+       SRAM input setup paths.
+     - placement runs (hold at FF and setup at SS on the SRAM pins, once
+       the clock tree is built)
+   * - 11
+     - At about 390 cells an entry, the allowed 8 to 24 list entries move
+       the cell count by about 3,100 either way, so a size chosen for the
+       count alone can lengthen the list path for no function.
+     - medium
+     - Kept in part. The range and the planned 16 stay, and the size is
+       set nearest 50,000 cells only as far as the list path meets timing
+       at SS. The count is reported against the plan and the ceiling of
+       100,000.
+     - placement runs (first synthesis and placement)
+   * - 12
+     - The head message is unmatched and one to three slots are free.
+       Host mode waits for a full ring, but the parser's next message
+       needs more slots than are free, so the ring never fills and
+       nothing moves.
+     - high
+     - Host mode also starts when the head message is unmatched and fewer
+       than four slots are free.
+     - ``test=host_ring``
+   * - 13
+     - Under steady header traffic the block spills more headers between
+       the host's count and the arrival of its resume, so every resume is
+       refused and host mode never ends.
+     - high
+     - After a refusal the block holds header issue until the next
+       resume, so the host's next count is final.
+     - ``test=host_list``, messages model
+   * - 14
+     - A receive for source 5 with any tag sweeps UMQ. Header H1 arrives
+       during the sweep in a bin already swept and becomes a late
+       candidate. The younger H2 arrives in a bin not yet swept and is
+       found by the sweep. With late candidates losing to every sweep
+       match, the receive takes H2.
+     - high
+     - Late candidates compete by age with the matches of the sweep and
+       the list, and the oldest is taken.
+     - ``test=wildcard``, pipeline model
+   * - 15
+     - On entering host mode the host pairs its spilled messages with
+       returned receives at once, while the returns of posts it sent
+       before noticing are still on their way. An older receive returned
+       later is then paired out of order.
+     - high
+     - The host sends a resume with a stale count at once and matches
+       nothing until the refusal arrives. The block issues the refusal
+       only after the flush and after every return of a command sent
+       ahead of the resume.
+     - ``test=host_list``, messages model
+   * - 16
+     - A zero-length eager message has no defined payload framing. If
+       the parser sends no beat while the block waits for ``pld_last``,
+       or the reverse, every later payload is framed against the wrong
+       header.
+     - medium
+     - Exactly one beat with ``pld_last`` on ``pld_`` and one beat of
+       zeros with ``dlv_last`` on ``dlv_``. The message takes one row,
+       in its start bank, and one slot.
+     - ``test=errors``
