@@ -1,0 +1,17 @@
+module tmu_reset_sync (
+  input  logic clk,
+  input  logic rst_n,
+  output logic reset
+);
+
+  logic first_stage;
+  logic second_stage;
+
+  always_ff @(posedge clk) begin
+    first_stage <= rst_n;
+    second_stage <= first_stage;
+  end
+
+  assign reset = !second_stage;
+
+endmodule
