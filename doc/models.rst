@@ -1,0 +1,321 @@
+Protocol models
+===============
+
+The ordering protocol of the match engine is checked with two Murphi
+models before the engine's RTL is complete. The messages model holds the
+block, its stores and the host as whole operations and checks host mode
+and the resume. The pipeline model holds the E0 to E4 pipeline cycle by
+cycle and checks it against a serial reference carried in its state. Both
+are explicit-state models checked by rumur, at the smallest sizes at which
+requests collide.
+
+Both models are built and run by ``make model``, which calls
+``model/Makefile.model`` from the repository root and writes into
+``build/model``. Each model is translated to C, compiled with
+``-O2 -mcx16`` and run with four threads and a limit of 300 seconds. The
+run fails if a model reports an error, if a run is cut off by the limit,
+or if a variant does not report its expected counterexample.
+
+Messages model
+--------------
+
+``model/tmu_messages.m`` holds the parser, the header and command queues,
+the block with its two stores, the completion queue and the host with its
+own lists. Every operation of the block takes effect in one step.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Part
+     - Contents
+     - Size
+   * - parser
+     - messages in arrival order, any source, and one configuration write
+       with host_request at any point in the stream
+     - 3 messages
+   * - host
+     - receives in posting order, each exact or any_source, a list of
+       receives still to post, its lists of spilled messages and returned
+       receives, and the completions of the current host-mode episode
+     - 3 receives
+   * - keys
+     - one context and one tag, two sources
+     -
+   * - stores
+     - posted receives and unexpected messages, each ordered by stamp
+     - 1 entry each
+   * - queues
+     - headers, commands, completions
+     - 4, 2, 6
+
+Host mode starts on an insert into a full store, on the host_request
+write, and at any step while a store holds an entry, which stands for the
+age limit and for the unmatched message at the ring head. The block
+flushes its stores one entry at a time in any order, spills headers and
+returns posts in host mode, counts those completions, and accepts or
+refuses each resume. The host follows the obligations of the interface
+specification (section Host mode): it stops posting on the first spilled
+or returned completion, sends a resume with its count at that moment,
+matches its lists once the refusal (or the acceptance) has arrived, sends
+a resume with its final count, and then reposts its returned receives
+before new ones, matching each against its own messages first.
+
+A completion that the host does not expect in its current phase is an
+error: a match in host mode, a spill or return after the refusal, a second
+refusal, an acceptance that it did not ask for, and every protocol error.
+
+Pipeline model
+--------------
+
+``model/tmu_pipeline.m`` holds one clock edge per step. Issue, the list
+winner and the table writes take place on even edges, and the table reads,
+the sweep reads, the scrubber and the decisions on odd edges, so that an
+operation issued at edge *t* reads at *t* + 1, selects its list winner at
+*t* + 2, decides at *t* + 3 and writes at *t* + 4.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Part
+     - Contents
+     - Size
+   * - tables
+     - PRQ and UMQ, bin of a key is its source
+     - 2 bins of 2 ways each
+   * - list
+     - entries of either table and every wildcard receive, aged every
+       cycle
+     - 2 entries
+   * - stamps
+     - one counter for each table, host mode at age 4
+     - 4 bits
+   * - traffic
+     - headers with either source and a tag that is the receives' tag or
+       another one, posts that are exact or any_source, one in each input
+       register
+     - 4 headers, 3 commands, 4 message and 2 receive identities in use
+       at once
+   * - reference
+     - unexpected messages and posted receives in serial order
+     -
+
+The model holds only the stalls and bypasses of the architecture. Headers
+and commands alternate in the issue slots. The decision of an operation
+takes the ways that it read at E1 with the previous operation's write to
+the same table and bin bypassed, and the list winner chosen at E2 from
+the match vector registered at E1, with the previous operation's list
+removal masked and its list insert added. A wildcard receive starts its
+sweep once the operations issued before it have written, reads one valid
+UMQ bin in each free UMQ read slot, and then issues a final operation
+that takes the oldest of the sweep's best entry, its list winner and the
+late candidate. A header that is issued during the sweep, misses and
+matches the wildcard is the late candidate, and only the first such header
+is kept. Commands wait during the sweep and headers keep issuing. The
+scrubber reads one bin of a table in each remaining free read slot.
+
+Host mode starts when an insert finds its bin and the list full, or when
+the scrubber or the list finds an age of 4. Issue then stops, the
+operations in flight end, and the stores are handed to the host in one
+step, after which matching restarts with empty stores.
+
+Properties
+----------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Property
+     - Messages model
+     - Pipeline model
+   * - ownership
+     - each message and receive is matched at most once, and a match or
+       return is only for a receive that the host has outstanding
+     - every partner is held by the reference, and every flushed
+       message is stored
+   * - data
+     - the receive of every pair matches the message
+     - as the messages model
+   * - order
+     - a pair is refused if an older unmatched message matches the
+       receive, or an earlier posted unmatched receive matches the
+       message, wildcards included; the stores and the host lists never
+       hold a matching pair
+     - every decision equals the serial reference in hit or miss and in
+       partner, and the flushed ages order each store as the reference
+       does; live ages stay below half the stamp range
+   * - deadlock
+     - from every state the parser's messages can all end matched or
+       with the host with no matching pair left, and host mode can be
+       left (liveness)
+     - from every state the pipeline can drain (liveness)
+
+The order check of the messages model is stronger than MPI
+non-overtaking, since it applies across sources as well. The interface
+specification asks for the oldest candidate in every case.
+
+Results
+-------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - States
+     - Rules fired
+     - Time (s)
+     - Result
+   * - messages model
+     - 6,654,798
+     - 17,599,868
+     - 102
+     - no error
+   * - pipeline model
+     - 9,978,201
+     - 18,007,163
+     - 163
+     - no error
+
+Times are for four threads on a build machine that other jobs were using and varied by
+about 15% between runs. The pipeline model needs about 1.0 GB. Each
+variant below stops at its first counterexample within 20 seconds, and
+the whole of ``make model`` takes about 6 minutes.
+
+Counterexamples of the rules before the fixes
+---------------------------------------------
+
+Each model keeps the rule before each fix as a constant. Setting it to
+false must give the counterexample named here, which shows that the model
+can see the fault. ``make model`` runs every variant. Each sequence is a
+directed test for the testbench.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Constant
+     - Model
+     - Sequence
+   * - ``HOLD_HEADERS_AFTER_REFUSAL``
+     - messages
+     - Header A is stored and header B finds the store full, so host mode
+       starts, B is spilled and A is flushed. The host sends a resume
+       with count 1 on seeing B, which is refused with count 2. Without
+       the hold, header C is spilled after the refusal, so the host sees
+       a spill after the refusal and its resume with count 2 would be
+       refused again.
+   * - ``HOST_WAITS_FOR_REFUSAL``
+     - messages
+     - Header A is stored and header B of the same source overflows the
+       store and is spilled ahead of the flush. The host, matching as
+       completions arrive, pairs B with its next receive of that source
+       while A, older, is still in the block. The order check fails.
+   * - ``LATE_BY_AGE``
+     - pipeline
+     - A header of another tag fills UMQ bin 0 way 0 just ahead of a
+       wildcard receive. Header A of source 0 issues during the sweep,
+       after bin 0 has been swept, and becomes the late candidate. Header
+       B of source 0 issues two cycles later and finds bin 0 full, so it
+       goes to the list, where the wildcard's final operation sees it.
+       With late candidates losing to every other entry the wildcard
+       takes B, though A is older.
+   * - ``WINNER_AFTER_MASK``
+     - pipeline
+     - Two wildcard receives W1 and W2 are posted into the list. Headers
+       A and B of source 0 issue back to back. B registers W1 as its list
+       winner at E1, A removes W1, and B's mask leaves no candidate, so B
+       misses and is stored while W2 stays posted (design review, finding 1).
+   * - ``SWEEP_AFTER_WRITE``
+     - pipeline
+     - Header A of source 1 issues, then a wildcard receive in the next
+       command slot. The sweep reads bin 1 before A's insert is written,
+       misses A, and the wildcard enters the list while A, which arrived
+       first, stays unexpected (design review, finding 4).
+
+Counterexamples of the fixed rules
+----------------------------------
+
+Two liveness failures were found while the messages model was written.
+Both concern the specification rather than the model, and the model now
+states its properties so that they pass.
+
+Host mode can start with nothing to flush. A host_request write that
+follows a resume which was accepted at once (the host's first count can
+equal the block's count when no completion is in flight) puts the block
+in host mode with empty stores. No completion is issued, so the host does
+not learn of it, and the block stays in host mode until the next header
+is spilled or post is returned, which starts the host's resume sequence.
+Directed test: with empty stores and no traffic, write host_request, then
+send one header, and check that the header is spilled and that the
+refused and accepted resumes follow.
+
+Host mode repeats while the host holds more unmatched receives than the
+block can store. In the model two receives of a source that no message
+carries are returned, reposted after the resume, and overflow the store
+again on every episode. Messages still reach the host, so no message is
+lost, but the block never leaves this loop by itself. Directed test: post
+more receives to one bin than its two ways and the list hold, with keys
+that no message carries, and count the host-mode episodes.
+
+At 3-bit stamps with host mode at age 2 the pipeline model found an entry
+that reached age 4, half the stamp range, because inserts already issued
+and the scrubber's lag carry the age past the threshold before issue
+stops. The margin between the threshold and half the range must cover
+the scrubber's visit interval and the operations in flight. At 4 bits the
+margin is 4 inserts and the property holds, and at 16 bits it is 16,384
+inserts against at most 256 inserts between scrubber visits.
+
+Decisions for the specification
+-------------------------------
+
+The models take the following rules, which the interface specification
+does not state:
+
+#. Headers are held during the flush as well as commands, so every
+   flushed completion precedes every completion issued in host mode.
+#. The operation whose insert finds no room is issued first, as a spilled
+   message or returned receive with age 0, and is counted. The flush
+   follows.
+#. A stored entry keeps the counter's value before the counter advances,
+   so every flushed entry has an age of at least 1. A spilled or returned
+   completion issued in host mode has age 0.
+#. The host orders its lists by age for flushed entries, then by
+   completion order for entries with age 0, behind every message that it
+   kept from an earlier episode.
+#. The host's first resume carries its count at that moment. Where that
+   count equals the block's count the resume is accepted, and the host
+   matches its lists on the acceptance instead of the refusal. A count of
+   0 is always refused, since the block has issued at least one
+   completion.
+#. The refusal carries the block's count, which equals the host's count,
+   and the host's second resume is then always accepted.
+#. A host_request write in host mode has no effect.
+#. Host mode entered with empty stores issues no completion and stays
+   until the next header or post.
+#. A wildcard receive always goes to the list, never to a bin.
+#. Only headers issued after the wildcard can be late candidates. Earlier
+   headers are seen by the sweep, since it starts after their writes. The
+   first late candidate is kept, since later ones are younger.
+#. After its last sweep read the wildcard issues its final operation in
+   the next issue slot, ahead of a waiting header. The sweep finds its end
+   in a read slot of its own when the last valid bin has been read.
+#. In host mode no operation issues except the final operation of a
+   wildcard already in its sweep.
+
+What the models leave out
+-------------------------
+
+The messages model holds no payload, ring, credits or slots, and the ring
+and age causes of host mode are free choices while a store holds an
+entry. It has one context and one tag, no any_tag, no rendezvous
+messages, no protocol errors other than the resume outside host mode, and
+no reset. Each store holds one entry, so its ways and list are not
+modelled. Issue between the header and command queues is a free choice,
+which includes strict alternation.
+
+The pipeline model has no host protocol after entry, whose flush is one
+step, and no completions, payload or ring. Its traffic is bounded to 4
+headers and 3 commands, so the stamp counters never wrap and the
+wrap-around of finding 7 of the design review is covered only by the check that live
+ages stay below half the range. Its keys use two sources and one extra
+tag, with no any_tag, and the hash is the source. Both tables have 2 bins
+of 2 ways and the list has 2 entries, against 256 bins and 8 to 24
+entries in the block.
