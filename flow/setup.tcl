@@ -1,0 +1,69 @@
+source [file join [file dirname [info script]] settings.tcl]
+set build $::env(FLOW_BUILD)
+set_thread_count $threads
+
+# libraries
+read_lef $platform/lef/asap7_tech_1x_201209.lef
+foreach vt $logic_vts {
+  read_lef $platform/lef/asap7sc7p5t_28_[string map {VT {}} $vt]_1x_220121a.lef
+}
+read_lef $platform/lef/$macro_master.lef
+
+# corners
+# the SRAM has one typical view, which both corners take
+define_corners slow fast
+foreach corner {slow fast} code {SS FF} {
+  foreach vt $logic_vts {
+    read_liberty -corner $corner $platform/lib/NLDM/asap7sc7p5t_SIMPLE_${vt}_${code}_nldm_211120.lib.gz
+    read_liberty -corner $corner $platform/lib/NLDM/asap7sc7p5t_AO_${vt}_${code}_nldm_211120.lib.gz
+    read_liberty -corner $corner $platform/lib/NLDM/asap7sc7p5t_OA_${vt}_${code}_nldm_211120.lib.gz
+    read_liberty -corner $corner $platform/lib/NLDM/asap7sc7p5t_INVBUF_${vt}_${code}_nldm_220122.lib.gz
+  }
+  read_liberty -corner $corner $platform/lib/NLDM/asap7sc7p5t_SEQ_${sequential_vt}_${code}_nldm_220123.lib
+  read_liberty -corner $corner $platform/lib/NLDM/$macro_master.lib
+}
+
+# design
+set input $::env(FLOW_INPUT)
+if {[file extension $input] eq ".def"} {
+  read_def $input
+  set_routing_layers -signal $signal_layers -clock $clock_layers
+} else {
+  read_verilog $input
+  link_design $design
+}
+
+# supply nets
+add_global_connection -net VDD -pin_pattern {^VDD$} -power
+add_global_connection -net VSS -pin_pattern {^VSS$} -ground
+
+proc check_supply_pins {stage} {
+  set open {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    foreach iterm [$inst getITerms] {
+      if {[$iterm getSigType] in {POWER GROUND} && [$iterm getNet] eq "NULL"} {
+        lappend open [$inst getName]/[[$iterm getMTerm] getName]
+      }
+    }
+  }
+  if {[llength $open]} {
+    error "$stage: [llength $open] supply pins are on no net, such as [lrange $open 0 4]"
+  }
+}
+
+# constraints
+# a warning while the constraints are read means a name that matches nothing or a command that did not apply
+sta::redirect_string_begin
+read_sdc $::env(FUNC_SDC)
+set sdc_messages [sta::redirect_string_end]
+puts -nonewline $sdc_messages
+if {[regexp {WARNING|ERROR} $sdc_messages]} {
+  error "the functional constraints did not apply cleanly"
+}
+
+source $platform/setRC.tcl
+# the platform gives M8 and M9 no resistance, which a drop analysis needs
+lassign $m8_m9_resistance m8 m9
+set_layer_rc -layer M8 -resistance $m8
+set_layer_rc -layer M9 -resistance $m9
+set_dont_use $dont_use

@@ -1,0 +1,6 @@
+run,date,commit,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2
+floorplan-01,2026-12-20,uncommitted,floorplan,-,-,-,-,-,-
+place-01,2026-12-20,uncommitted,place,57.1,0.0,-9.7,5,-,11080
+place-02,2026-12-20,uncommitted,place,67.7,0.0,-10.9,9,-,11126
+ir-01,2026-12-20,uncommitted,place,67.7,0.0,-10.9,9,-,11126
+early-01,2026-12-20,uncommitted,place,67.7,0.0,-10.9,9,-,11126

@@ -1,0 +1,27 @@
+set block [ord::get_db_block]
+set die [$block getDieArea]
+
+# settings that let signals onto the supply layers
+set signal_layers M2-M9
+
+# a macro turned so that its pins face away from the channel
+set macro [$block findInst {u_match_engine.u_prq.g_way\[0\].u_sram.u_macro}]
+$macro setPlacementStatus PLACED
+$macro setOrient R0
+
+# a cell inside the keep-out east of the UMQ pair
+set neighbour [[$block findInst {u_match_engine.u_umq.g_way\[1\].u_sram.u_macro}] getBBox]
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getType] eq "CORE" && ![string match TAP* [[$inst getMaster] getName]]} break
+}
+$inst setLocation [expr {[$neighbour xMax] + 500}] [expr {[$neighbour yMin] + 27000}]
+
+# the LSB of the header bus after bit 2, and the clock on the east edge
+set third [lindex [[lindex [[$block findBTerm {hdr_data[2]}] getBPins] 0] getBoxes] 0]
+place_pin -pin_name {hdr_data[0]} -layer M5 -location [list [expr {([$third xMin] + 200) / 1000.0}] [expr {[$die yMax] / 1000.0}]] \
+  -force_to_die_boundary
+place_pin -pin_name clk -layer M4 -location [list [expr {[$die xMax] / 1000.0}] 100.0] -force_to_die_boundary
+
+# one scan flop cut out of its chain
+set flop [lindex [lmap inst [$block getInsts] { expr {[string match SDFH* [[$inst getMaster] getName]] ? $inst : [continue]} }] 100]
+[$flop findITerm SI] disconnect
