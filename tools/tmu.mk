@@ -1,0 +1,94 @@
+THREADS ?= 8
+BUILD ?= build
+FLOW_HOME ?= /opt/orfs/flow
+export FLOW_HOME THREADS
+
+RTL_FILES := rtl/tmu_pkg.sv $(filter-out rtl/tmu_pkg.sv,$(sort $(wildcard rtl/*.sv)))
+FUNC_SDC := constraints/tmu_func.sdc
+SYNTH_DIR := $(BUILD)/synth
+FLOW_DIR := $(BUILD)/flow
+EQCHECK_DIR := $(BUILD)/eqcheck
+FLOW_COMMON := flow/settings.tcl flow/setup.tcl $(FUNC_SDC)
+LIBRARY := $(FLOW_HOME)/platforms/asap7/lib/NLDM
+SLOW_LIBS := $(foreach vt,LVT SLVT,$(LIBRARY)/asap7sc7p5t_SIMPLE_$(vt)_SS_nldm_211120.lib.gz \
+  $(LIBRARY)/asap7sc7p5t_AO_$(vt)_SS_nldm_211120.lib.gz $(LIBRARY)/asap7sc7p5t_OA_$(vt)_SS_nldm_211120.lib.gz \
+  $(LIBRARY)/asap7sc7p5t_INVBUF_$(vt)_SS_nldm_220122.lib.gz) \
+  $(LIBRARY)/asap7sc7p5t_SEQ_LVT_SS_nldm_220123.lib $(LIBRARY)/fakeram_256x128.lib
+
+comma := ,
+space := $(subst x, ,x)
+LIB_LIST := $(subst $(space),$(comma)$(space),$(strip $(foreach lib,$(SLOW_LIBS),'$(lib)')))
+
+# runs a step into its log; on failure the log's end is shown
+run_logged = $(1) > $(2) 2>&1 || { tail -40 $(2); exit 1; }
+
+.PHONY: synth floorplan pdn place eqcheck ir
+
+synth: $(SYNTH_DIR)/tmu.v
+SOURCES_synth = tools/synth.tcl $(RTL_FILES) $(FUNC_SDC)
+$(SYNTH_DIR)/tmu.v: $(call sources,synth)
+	mkdir -p $(SYNTH_DIR)
+	$(call run_logged,SYNTH_DIR=$(SYNTH_DIR) RTL_FILES="$(RTL_FILES)" FUNC_SDC=$(FUNC_SDC) \
+	  gatesyn tools/synth.tcl,$(SYNTH_DIR)/synth.log)
+	cat $(SYNTH_DIR)/summary.txt
+
+floorplan: $(FLOW_DIR)/1_floorplan.def
+SOURCES_floorplan = flow/floorplan.tcl flow/scan.tcl $(FLOW_COMMON)
+$(FLOW_DIR)/1_floorplan.def: $(SYNTH_DIR)/tmu.v $(call sources,floorplan)
+	mkdir -p $(FLOW_DIR)
+	$(call run_logged,FLOW_BUILD=$(FLOW_DIR) FLOW_INPUT=$< FUNC_SDC=$(FUNC_SDC) \
+	  laypnr -threads $(THREADS) -exit flow/floorplan.tcl,$(FLOW_DIR)/1_floorplan.log)
+	grep '^floorplan:' $(FLOW_DIR)/1_floorplan.log
+
+pdn: $(FLOW_DIR)/2_pdn.def
+SOURCES_pdn = flow/pdn.tcl $(FLOW_COMMON)
+$(FLOW_DIR)/2_pdn.def: $(FLOW_DIR)/1_floorplan.def $(call sources,pdn)
+	$(call run_logged,FLOW_BUILD=$(FLOW_DIR) FLOW_INPUT=$< FUNC_SDC=$(FUNC_SDC) \
+	  laypnr -threads $(THREADS) -exit flow/pdn.tcl,$(FLOW_DIR)/2_pdn.log)
+
+place: $(FLOW_DIR)/3_place.def
+SOURCES_place = flow/place.tcl flow/scan.tcl $(FLOW_COMMON)
+$(FLOW_DIR)/3_place.def: $(FLOW_DIR)/2_pdn.def $(call sources,place)
+	$(call run_logged,FLOW_BUILD=$(FLOW_DIR) FLOW_INPUT=$< FUNC_SDC=$(FUNC_SDC) \
+	  laypnr -threads $(THREADS) -exit flow/place.tcl,$(FLOW_DIR)/3_place.log)
+	grep '^place:' $(FLOW_DIR)/3_place.log
+$(FLOW_DIR)/3_place.v: $(FLOW_DIR)/3_place.def
+
+# equivalence of the placed netlist with the RTL, scan held off
+# the checker refuses links and inputs in its own folder, so it runs in the real folder on copies one level down
+eqcheck: $(EQCHECK_DIR)/pass
+SOURCES_eqcheck = $(RTL_FILES)
+$(EQCHECK_DIR)/pass: $(FLOW_DIR)/3_place.v $(SYNTH_DIR)/tmu.v $(call sources,eqcheck)
+	rm -rf $(EQCHECK_DIR) && mkdir -p $(EQCHECK_DIR)/in
+	$(call run_logged,gatesyn ref --top tmu $(addprefix --lib ,$(SLOW_LIBS)) --remove-port scan_out \
+	  -o $(EQCHECK_DIR)/in/ref.v $(RTL_FILES),$(EQCHECK_DIR)/ref.log)
+	perl -0pe 's/,\s*scan_out\s*\)/)/; s/\bscan_out,\s*//; s/^\s*output \[15:0\] scan_out;\n//m; s/^\s*assign scan_out\[\d+\] = \S+;\n//mg' \
+	  $(FLOW_DIR)/3_place.v > $(EQCHECK_DIR)/in/net.v
+	cp -r $(SYNTH_DIR)/hints $(EQCHECK_DIR)/in/hints
+	{ echo "input_paths:"; \
+	  echo "  - ['in/ref.v', 'in/ref.v.boxes']"; \
+	  echo "  - ['in/net.v', 'in/ref.v.boxes']"; \
+	  echo "verilog_design1_top: 'tmu'"; \
+	  echo "verilog_design2_top: 'tmu'"; \
+	  echo "liberty_files: [$(LIB_LIST)]"; \
+	  echo "mode: replace"; \
+	  echo "golden_x: free"; \
+	  echo "coarse_cells: true"; \
+	  echo "clock: ['clk']"; \
+	  echo "constants: {scan_en: 0}"; \
+	  echo "clock_gates: as_enables"; \
+	  echo "hints: ['in/hints']"; \
+	  echo "threads: $(THREADS)"; \
+	  echo "budget_wall_s: 1200"; \
+	  echo "report_json: report.json"; } > $(EQCHECK_DIR)/job.yaml
+	cd "$$(realpath $(EQCHECK_DIR))" && eqcheck --config job.yaml > eqcheck.log 2>&1; status=$$?; tail -5 eqcheck.log; exit $$status
+	touch $@
+
+# static drop estimate of the placed grid, outside CI
+ir: $(FLOW_DIR)/ir.log
+SOURCES_ir = flow/ir.tcl $(FLOW_COMMON)
+$(FLOW_DIR)/ir.log: $(FLOW_DIR)/3_place.def $(call sources,ir)
+	$(call run_logged,FLOW_BUILD=$(FLOW_DIR) FLOW_INPUT=$< FUNC_SDC=$(FUNC_SDC) \
+	  laypnr -threads $(THREADS) -exit flow/ir.tcl,$@.tmp)
+	mv $@.tmp $@
+	grep -E '^(Net|Supply voltage|Worstcase IR drop|Percentage drop)' $@
