@@ -359,6 +359,13 @@ Each accepted post command searches the unexpected messages. If some
 message matches, the oldest such message is removed and one completion
 with status match is issued. Otherwise the receive is stored as posted.
 
+Each store holds two entries in each of 256 bins, chosen by a hash of
+the key: the CRC-8 with polynomial x^8 + x^2 + x + 1 and initial value 0
+over the 72 bits {context, source, tag}, from bit 71 down to bit 0. An
+entry whose bin has both entries in use goes to the overflow list, which
+has 8 entries shared by both stores. Every wildcard receive (any_source
+or any_tag) is stored in the list, since it cannot be hashed.
+
 Operations take effect one at a time, in an order in which headers keep
 their arrival order among themselves and commands keep theirs. Where a
 header and a command are both waiting, the block alternates between

@@ -1,4 +1,4 @@
-module tmu #(parameter int LIST_ENTRIES = 16) (
+module tmu #(parameter int LIST_ENTRIES = 8) (
   input  logic clk,
   input  logic rst_n,
   input  logic scan_en,

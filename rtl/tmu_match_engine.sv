@@ -1,4 +1,4 @@
-module tmu_match_engine #(parameter int LIST_ENTRIES = 16) (
+module tmu_match_engine #(parameter int LIST_ENTRIES = 8) (
   input  logic                 clk,
   input  logic                 reset,
   input  logic                 scan_en,
