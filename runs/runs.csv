@@ -4,3 +4,4 @@ place-01,2026-12-20,uncommitted,place,57.1,0.0,-9.7,5,-,11080
 place-02,2026-12-20,uncommitted,place,67.7,0.0,-10.9,9,-,11126
 ir-01,2026-12-20,uncommitted,place,67.7,0.0,-10.9,9,-,11126
 early-01,2026-12-20,uncommitted,place,67.7,0.0,-10.9,9,-,11126
+place-03,2026-12-20,2e547f3,place,51.9,0.0,-9.6,158,-,10288
