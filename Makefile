@@ -1,0 +1,48 @@
+BUILD ?= build
+THREADS ?= 8
+CONFIG := signoff/tmu.toml
+
+.PHONY: all ci model signoff signoff-bench signoff-early hand-off FORCE
+
+all: place
+
+# a stage reruns when the content of its sources changes, not their dates,
+# because the build folder outlives the checkout
+sources = $(BUILD)/sums/$(1).md5
+$(BUILD)/sums/%.md5: FORCE
+	@mkdir -p $(@D)
+	@md5sum $(SOURCES_$*) > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+
+include tools/tmu.mk
+include flow/flow.mk
+include tools/checks.mk
+
+# protocol models, outside CI
+model:
+	$(MAKE) -f model/Makefile.model model
+
+# sign-off of the sources: lock, design.json, every bench run and the mutants
+signoff-bench:
+	signoff run $(CONFIG) --only lock,design,bench,mutants --out $(BUILD)/signoff-bench
+
+# constraints and taps of the placed block in every mode and corner
+signoff-early: $(FLOW_DIR)/3_place.def
+	signoff run $(CONFIG) --early $(FLOW_DIR)/3_place.def
+
+# the landing checks: sources, the flow through placement, equivalence,
+# early sign-off, the floorplan and scan targets and the project's own checks
+CI_STEPS := signoff-bench place eqcheck signoff-early check-floorplan check-floorplan-bad \
+  reset-check vt-mix scan-shift checks-fail-demo
+ci:
+	@passed=0; failed=0; \
+	for step in $(CI_STEPS); do \
+	  start=$$(date +%s); \
+	  if $(MAKE) --no-print-directory $$step SCAN_NETLIST=$(FLOW_DIR)/3_place.v; then \
+	    passed=$$((passed + 1)); echo "ci: $$step passed in $$(( $$(date +%s) - start )) s"; \
+	  else \
+	    failed=$$((failed + 1)); echo "ci: $$step FAILED in $$(( $$(date +%s) - start )) s"; \
+	  fi; \
+	done; \
+	echo "$$passed passed, $$failed failed"; \
+	[ $$failed -eq 0 ]
