@@ -376,8 +376,9 @@ Order
 
 The block holds the arrival order of every stored message and receive.
 Each of the two stores (posted receives and unexpected messages) has a
-16-bit order counter, which advances on every store into it, and an entry
-keeps the counter's value as its stamp. The age of an entry is the
+16-bit order counter, which advances on every store into it, and the
+stored entry keeps the advanced value as its stamp, so the newest entry
+has age 0. The age of an entry is the
 counter minus its stamp, modulo 65,536. The oldest of several candidates
 is the one with the greatest age. Ages are exact because host mode starts
 before any live age can reach 32,768 (see Host mode). The age field of a
@@ -423,17 +424,29 @@ The block never waits for table space, ring space or stamp range. It
 hands matching to the host instead. Host mode starts on any of these:
 
 - a store finds both ways of its bin valid and the overflow list full;
-- a stored entry's age reaches ``2**age_limit``;
+- a stored entry's age reaches ``2**age_limit``, seen when a read of its
+  bin or the list's own check finds it (every bin of a store is read at
+  least once in every 512 operations);
 - the message at the ring head is not matched and fewer than four slots
-  are free, so that the parser may be unable to send its next message;
-- a configuration write with host_request set.
+  are free, so that the parser may be unable to send its next message,
+  for 16 cycles in which no header is waiting or in flight;
+- a configuration write with host_request set, outside host mode (in
+  host mode it has no effect).
+
+The operation whose store failed is the first completion of host mode:
+a message is spilled and a receive returned, with age 0, and both count.
+A wildcard receive that is searching while a header that it matches
+fails to be stored is returned too, with age 0.
 
 On entry the block finishes the operations already issued and issues no
 other. It then flushes every stored entry: each unexpected message is
 issued as a spilled completion and delivered with its payload, and each
 posted receive is issued as a returned completion. Each flushed
 completion gives the entry's age at the flush, so the host can restore
-the order within each store. Commands wait until the flush has ended.
+the order within each store. Headers and commands wait until the flush
+has ended. If host mode starts while both stores and the list are empty,
+no completion marks it, and the host learns of it from the first spilled
+or returned completion that follows.
 
 In host mode each header that arrives is issued as a spilled completion,
 delivered with its payload, and each post command is returned. Spilled
@@ -447,7 +460,8 @@ mode began. If it equals the block's count, the block issues resume
 accepted and returns to matching, with empty stores. Otherwise it issues
 resume refused, with its own count in the handle field, and from then on
 issues no header until the next resume. Both completions carry the
-block's count. A resume outside host mode is a protocol error (code 6).
+block's count. No other operation issues until a resume is decided. A
+resume outside host mode is a protocol error (code 6).
 
 The host's obligations:
 
@@ -457,13 +471,17 @@ The host's obligations:
   flush and every return of a command sent before the resume among them,
   precedes it on ``cpl_``.
 - The host then matches its own lists of spilled messages and returned
-  receives against each other, oldest first by age and arrival, and
+  receives against each other, oldest first: the flushed entries of each
+  store by age (greatest first), then the rest in completion order, and
   sends a resume with the count. Because headers are held after the
   refusal, this count is final, and the resume is accepted.
 - After an accepted resume the host first posts its remaining receives in
   their order, and matches every new receive against its own remaining
   messages before posting it, since those messages are older than any
   that the block then holds.
+- Receives beyond what the stores can hold start host mode again as they
+  are posted. No message is lost, but the host should keep in its own
+  list the receives that would not fit.
 
 Reset
 -----
