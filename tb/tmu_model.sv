@@ -1,0 +1,1182 @@
+`timescale 1ns/1ps
+
+package tmu_model_pkg;
+
+  // list size: the plan allows 8 to 24 entries and sets it after the first synthesis
+  localparam int LIST_FEWEST = 8;
+  localparam int LIST_MOST = 24;
+  localparam int SLOTS = 256;
+  localparam int MAX_EAGER_BYTES = 512;
+
+  // ops that may still complete normally once a host-mode cause is seen
+  localparam int ENTRY_LAG = 3;
+
+  // widest merge search before the checker gives up
+  localparam int SEARCH_LIMIT = 200000;
+
+  localparam int STATUS_MATCH = 0;
+  localparam int STATUS_SPILLED = 1;
+  localparam int STATUS_RETURNED = 2;
+  localparam int STATUS_ACCEPTED = 3;
+  localparam int STATUS_REFUSED = 4;
+  localparam int STATUS_ERROR = 5;
+
+  localparam int HEADER_MESSAGE = 0;
+  localparam int HEADER_CONFIG = 1;
+  localparam int HEADER_ERROR = 2;
+
+  localparam int COMMAND_POST = 0;
+  localparam int COMMAND_RESUME = 1;
+  localparam int COMMAND_ERROR = 2;
+
+  localparam int CAUSE_FULL = 1;
+  localparam int CAUSE_AGE = 2;
+  localparam int CAUSE_REQUEST = 3;
+  localparam int CAUSE_RING = 4;
+
+  localparam int MODE_NORMAL = 0;
+  localparam int MODE_HOST = 1;
+  localparam int MODE_HELD = 2;
+
+  // bin hash
+  function automatic bit [7:0] bin_of(bit [15:0] context_id, bit [23:0] source, bit [31:0] tag);
+    bit [71:0] bits;
+    bit [7:0] crc;
+    bit feedback;
+    bits = {context_id, source, tag};
+    crc = 8'h00;
+    for (int i = 71; i >= 0; i--) begin
+      feedback = crc[7] ^ bits[i];
+      crc = {crc[6:0], 1'b0};
+      if (feedback) crc = crc ^ 8'h07;
+    end
+    return crc;
+  endfunction
+
+  function automatic int eager_slots(int length);
+    int slots;
+    slots = (length + 127) / 128;
+    return (slots == 0) ? 1 : slots;
+  endfunction
+
+  function automatic int eager_rows(int length);
+    int rows;
+    rows = (length + 63) / 64;
+    return (rows == 0) ? 1 : rows;
+  endfunction
+
+  function automatic int payload_beats(int length, int offset);
+    return (length == 0) ? 1 : (offset + length + 63) / 64;
+  endfunction
+
+  function automatic int clamp_age_limit(int value);
+    if (value > 14) return 14;
+    if (value < 4) return 4;
+    return value;
+  endfunction
+
+  function automatic bit receive_matches(bit any_source, bit any_tag, bit [15:0] receive_context, bit [23:0] receive_source,
+                                         bit [31:0] receive_tag, bit [15:0] message_context, bit [23:0] message_source,
+                                         bit [31:0] message_tag);
+    return (receive_context == message_context) && (any_source || receive_source == message_source) &&
+           (any_tag || receive_tag == message_tag);
+  endfunction
+
+  // header and command beats
+  function automatic bit [255:0] header_beat(int kind, int offset, bit [15:0] context_id, bit [23:0] source, bit [31:0] tag,
+                                             int length, bit [127:0] descriptor);
+    bit [255:0] beat;
+    beat = '0;
+    beat[1:0] = kind[1:0];
+    beat[7:2] = offset[5:0];
+    beat[23:8] = context_id;
+    beat[47:24] = source;
+    beat[79:48] = tag;
+    beat[109:80] = length[29:0];
+    beat[255:128] = descriptor;
+    return beat;
+  endfunction
+
+  function automatic bit [255:0] config_beat(bit [7:0] address, bit [31:0] value);
+    bit [255:0] beat;
+    beat = '0;
+    beat[1:0] = 2'd2;
+    beat[15:8] = address;
+    beat[47:16] = value;
+    return beat;
+  endfunction
+
+  function automatic bit [127:0] command_beat(int opcode, bit any_source, bit any_tag, bit [15:0] context_id, bit [23:0] source,
+                                              bit [31:0] tag, bit [31:0] handle);
+    bit [127:0] beat;
+    beat = '0;
+    beat[1:0] = opcode[1:0];
+    beat[2] = any_source;
+    beat[3] = any_tag;
+    beat[23:8] = context_id;
+    beat[47:24] = source;
+    beat[79:48] = tag;
+    beat[111:80] = handle;
+    return beat;
+  endfunction
+
+  // an expected completion: the bits in mask must equal value
+  typedef struct packed {
+    bit [255:0] value;
+    bit [255:0] mask;
+    bit check_age;
+    int age_low;
+    int age_high;
+    int message;
+  } expect_t;
+
+  typedef struct packed {
+    int id;
+    bit unexpected;
+    bit in_list;
+    bit [7:0] bin;
+    int age_low;
+    int age_high;
+    bit any_source;
+    bit any_tag;
+    bit [15:0] context_id;
+    bit [23:0] source;
+    bit [31:0] tag;
+  } entry_t;
+
+  class header_op;
+    int kind;
+    bit rendezvous;
+    bit [15:0] context_id;
+    bit [23:0] source;
+    bit [31:0] tag;
+    int length;
+    int offset;
+    int slot;
+    int slots;
+    int error;
+    bit [31:0] value;
+    longint accepted;
+    int message;
+  endclass
+
+  class command_op;
+    int kind;
+    bit any_source;
+    bit any_tag;
+    bit [15:0] context_id;
+    bit [23:0] source;
+    bit [31:0] tag;
+    bit [31:0] handle;
+    int error;
+    longint accepted;
+  endclass
+
+
+  function automatic expect_t base_expect(int status, bit payload);
+    expect_t e;
+    e.value = '0;
+    e.mask = '0;
+    e.check_age = 0;
+    e.age_low = 0;
+    e.age_high = 0;
+    e.message = -1;
+    e.value[3:0] = status[3:0];
+    e.mask[3:0] = '1;
+    e.value[4] = payload;
+    e.mask[4] = 1'b1;
+    e.mask[183:176] = '1;
+    e.mask[255:184] = '1;
+    return e;
+  endfunction
+
+  function automatic expect_t with_key(expect_t e, bit [15:0] context_id, bit [23:0] source, bit [31:0] tag, bit check_source,
+                                       bit check_tag);
+    e.value[23:8] = context_id;
+    e.mask[23:8] = '1;
+    if (check_source) begin
+      e.value[47:24] = source;
+      e.mask[47:24] = '1;
+    end
+    if (check_tag) begin
+      e.value[79:48] = tag;
+      e.mask[79:48] = '1;
+    end
+    return e;
+  endfunction
+
+  function automatic expect_t with_message(expect_t e, header_op h);
+    e = with_key(e, h.context_id, h.source, h.tag, 1, 1);
+    e.value[5] = h.rendezvous;
+    e.mask[5] = 1'b1;
+    e.value[141:112] = h.length[29:0];
+    e.mask[141:112] = '1;
+    e.value[167:160] = h.slot[7:0];
+    e.mask[167:160] = '1;
+    e.message = h.message;
+    return e;
+  endfunction
+
+  function automatic expect_t with_handle(expect_t e, bit [31:0] handle);
+    e.value[111:80] = handle;
+    e.mask[111:80] = '1;
+    return e;
+  endfunction
+
+  function automatic expect_t with_flags(expect_t e, bit any_source, bit any_tag);
+    e.value[6] = any_source;
+    e.value[7] = any_tag;
+    e.mask[7:6] = '1;
+    return e;
+  endfunction
+
+  function automatic expect_t with_age(expect_t e, int low, int high);
+    e.check_age = 1;
+    e.age_low = low;
+    e.age_high = high;
+    e.value[159:144] = low[15:0];
+    return e;
+  endfunction
+
+  function automatic expect_t error_expect(int code);
+    expect_t e;
+    e = base_expect(STATUS_ERROR, 0);
+    e.value[183:176] = code[7:0];
+    return e;
+  endfunction
+
+  function automatic bit expect_hit(expect_t e, bit [255:0] seen);
+    int age;
+    if (((seen ^ e.value) & e.mask) != '0) return 0;
+    if (!e.check_age) return 1;
+    age = int'(seen[159:144]);
+    return age >= e.age_low && age <= e.age_high;
+  endfunction
+
+  function automatic string status_name(int status);
+    case (status)
+      STATUS_MATCH: return "match";
+      STATUS_SPILLED: return "spilled";
+      STATUS_RETURNED: return "returned";
+      STATUS_ACCEPTED: return "resume accepted";
+      STATUS_REFUSED: return "resume refused";
+      STATUS_ERROR: return "protocol error";
+      default: return "reserved status";
+    endcase
+  endfunction
+
+  function automatic string describe(bit [255:0] c);
+    return $sformatf("%s payload %0d rdv %0d any %0d%0d key %0h/%0h/%0h handle %0h length %0d age %0d slot %0d error %0d",
+                     status_name(int'(c[3:0])), c[4], c[5], c[6], c[7], c[23:8], c[47:24], c[79:48], c[111:80], c[141:112],
+                     c[159:144], c[167:160], c[183:176]);
+  endfunction
+
+  function automatic string describe_expect(expect_t e);
+    string text;
+    text = describe(e.value);
+    if (!e.check_age) text = {text, " (any age)"};
+    else if (e.age_high != e.age_low) text = {text, $sformatf(" (age %0d to %0d)", e.age_low, e.age_high)};
+    if (e.mask[111:80] == '0) text = {text, " (any handle)"};
+    return text;
+  endfunction
+
+  function automatic longint mix(longint state, longint value);
+    longint x;
+    x = state ^ (value * 64'h9E3779B97F4A7C15);
+    x = x ^ (x >> 29);
+    x = x * 64'hBF58476D1CE4E5B9;
+    return x ^ (x >> 32);
+  endfunction
+
+  function automatic longint expect_hash(expect_t e);
+    longint h;
+    h = 64'h1234;
+    for (int i = 0; i < 4; i++) begin
+      h = mix(h, longint'(e.value[i*64+:64]));
+      h = mix(h, longint'(e.mask[i*64+:64]));
+    end
+    h = mix(h, longint'(e.check_age));
+    h = mix(h, longint'(e.age_low));
+    return mix(h, longint'(e.age_high));
+  endfunction
+
+  class op_log;
+    header_op headers[$];
+    command_op commands[$];
+    expect_t pool[$];
+    longint pool_hash[$];
+
+    function int keep(expect_t e);
+      pool.push_back(e);
+      pool_hash.push_back(expect_hash(e));
+      return pool.size() - 1;
+    endfunction
+  endclass
+
+  // one possible state of the block, reached by one merge of the header and command streams
+  class tmu_world;
+    int next_header;
+    int next_command;
+    int mode;
+    int host_count;
+    int armed;
+    int triggers;
+    int cause;
+    int recent[ENTRY_LAG];
+    int age_limit;
+    int age_offset;
+    entry_t entries[$];
+    int list_fill;
+    int list_low;
+    int list_high;
+    int list_choice;
+    bit list_split;
+    int ordered[$];
+    int bag[$];
+    int floating[$];
+
+    function new(int offset);
+      age_offset = offset;
+    endfunction
+
+    function void start();
+      next_header = 0;
+      next_command = 0;
+      list_low = LIST_FEWEST;
+      list_high = LIST_MOST;
+      clear_state();
+    endfunction
+
+    function void clear_state();
+      mode = MODE_NORMAL;
+      host_count = 0;
+      armed = -1;
+      triggers = 0;
+      cause = 0;
+      for (int i = 0; i < ENTRY_LAG; i++) recent[i] = -1;
+      age_limit = 14;
+      entries.delete();
+      list_fill = 0;
+      list_choice = 0;
+      list_split = 0;
+      ordered.delete();
+      bag.delete();
+      floating.delete();
+    endfunction
+
+    function tmu_world copy();
+      tmu_world w;
+      w = new(age_offset);
+      w.next_header = next_header;
+      w.next_command = next_command;
+      w.mode = mode;
+      w.host_count = host_count;
+      w.armed = armed;
+      w.triggers = triggers;
+      w.cause = cause;
+      w.recent = recent;
+      w.age_limit = age_limit;
+      w.entries = entries;
+      w.list_fill = list_fill;
+      w.list_low = list_low;
+      w.list_high = list_high;
+      w.list_choice = 0;
+      w.list_split = 0;
+      w.ordered = ordered;
+      w.bag = bag;
+      w.floating = floating;
+      return w;
+    endfunction
+
+    function int age_low(entry_t e);
+      return e.age_low - age_offset;
+    endfunction
+
+    function int age_high(entry_t e);
+      return e.age_high - age_offset;
+    endfunction
+
+    function bit waiting();
+      return ordered.size() != 0 || bag.size() != 0;
+    endfunction
+
+    function bit idle();
+      return ordered.size() == 0 && bag.size() == 0 && floating.size() == 0;
+    endfunction
+
+    function int ways_used(bit unexpected, bit [7:0] bin);
+      int used;
+      used = 0;
+      foreach (entries[i])
+        if (entries[i].unexpected == unexpected && entries[i].bin == bin && !entries[i].in_list) used++;
+      return used;
+    endfunction
+
+    function longint signature(op_log log, bit with_ages = 1);
+      longint h;
+      longint set;
+      int rank[2];
+      h = mix(64'h51, longint'(next_header));
+      h = mix(h, longint'(next_command));
+      h = mix(h, longint'(mode));
+      h = mix(h, longint'(host_count));
+      h = mix(h, longint'(armed));
+      h = mix(h, longint'(triggers));
+      for (int i = 0; i < ENTRY_LAG; i++) h = mix(h, longint'(recent[i]));
+      h = mix(h, longint'(age_limit));
+      h = mix(h, longint'(age_offset));
+      h = mix(h, longint'(list_low));
+      h = mix(h, longint'(list_high));
+      set = 0;
+      rank[0] = 0;
+      rank[1] = 0;
+      foreach (entries[i]) begin
+        longint one;
+        one = mix(longint'(entries[i].id), longint'(entries[i].unexpected));
+        one = mix(one, longint'(entries[i].in_list));
+        if (with_ages) begin
+          one = mix(one, longint'(entries[i].age_low));
+          one = mix(one, longint'(entries[i].age_high));
+        end
+        one = mix(one, longint'(rank[entries[i].unexpected]));
+        rank[entries[i].unexpected]++;
+        set = set + one;
+      end
+      h = mix(h, set);
+      foreach (ordered[i]) h = mix(h, log.pool_hash[ordered[i]]);
+      set = 0;
+      foreach (bag[i]) set = set + log.pool_hash[bag[i]];
+      h = mix(h, set);
+      set = 0;
+      foreach (floating[i]) set = set + log.pool_hash[floating[i]];
+      return mix(h, set);
+    endfunction
+
+    // take the observed completion from what this world owes, or report a miss
+    function int find(op_log log, bit [255:0] seen, output int kind);
+      kind = 0;
+      foreach (floating[i])
+        if (expect_hit(log.pool[floating[i]], seen)) return i;
+      kind = 1;
+      if (ordered.size() != 0) return expect_hit(log.pool[ordered[0]], seen) ? 0 : -1;
+      kind = 2;
+      foreach (bag[i])
+        if (expect_hit(log.pool[bag[i]], seen)) return i;
+      return -1;
+    endfunction
+
+    function void take(op_log log, int index, int kind, output int message, output bit flushed);
+      expect_t e;
+      flushed = 0;
+      if (kind == 0) begin
+        e = log.pool[floating[index]];
+        floating.delete(index);
+      end else if (kind == 1) begin
+        e = log.pool[ordered[0]];
+        void'(ordered.pop_front());
+      end else begin
+        e = log.pool[bag[index]];
+        flushed = e.check_age;
+        bag.delete(index);
+      end
+      message = e.message;
+    endfunction
+
+    function string owed(op_log log);
+      if (ordered.size() != 0) return describe_expect(log.pool[ordered[0]]);
+      if (bag.size() != 0) return $sformatf("one of %0d flushed entries, e.g. %s", bag.size(), describe_expect(log.pool[bag[0]]));
+      if (floating.size() != 0) return describe_expect(log.pool[floating[0]]);
+      return "nothing";
+    endfunction
+
+    function void arm(int reason, int lag = ENTRY_LAG);
+      if (mode == MODE_NORMAL && (armed < 0 || armed > lag)) begin
+        armed = lag;
+        cause = reason;
+      end
+    endfunction
+
+    function void check_ages(int table_index, int lag = ENTRY_LAG);
+      int limit;
+      limit = 1 << age_limit;
+      foreach (entries[i])
+        if (entries[i].unexpected == table_index[0] && age_low(entries[i]) >= limit) begin
+          arm(CAUSE_AGE, lag);
+          return;
+        end
+    endfunction
+
+    function bit store(entry_t e, bit masked);
+      if (!masked && ways_used(e.unexpected, e.bin) < 2) begin
+        e.in_list = 0;
+      end else if (list_fill < list_low || (list_fill < list_high && list_choice == 0)) begin
+        // a list this full is only known to be possible: the other outcome is tried as a separate state
+        if (list_fill >= list_low) begin
+          list_split = 1;
+          list_low = list_fill + 1;
+        end
+        list_fill++;
+        e.in_list = 1;
+      end else begin
+        if (list_fill < list_high) begin
+          list_low = list_fill;
+          list_high = list_fill;
+        end
+        return 0;
+      end
+      foreach (entries[i])
+        if (entries[i].unexpected == e.unexpected) begin
+          entries[i].age_low++;
+          entries[i].age_high++;
+        end
+      e.age_low = 1;
+      e.age_high = 1;
+      entries.push_back(e);
+      check_ages(int'(e.unexpected));
+      return 1;
+    endfunction
+
+    function void remove(int index);
+      if (entries[index].in_list) list_fill--;
+      entries.delete(index);
+    endfunction
+
+    // every op shifts the record of messages matched by the last few ops
+    function void step_armed();
+      if (armed > 0) armed--;
+      for (int i = ENTRY_LAG - 1; i > 0; i--) recent[i] = recent[i-1];
+      recent[0] = -1;
+    endfunction
+
+    function bit recently_matched(int header_index);
+      for (int i = 0; i < ENTRY_LAG; i++)
+        if (recent[i] == header_index) return 1;
+      return 0;
+    endfunction
+
+    function void apply_header(op_log log);
+      header_op h;
+      int found;
+      expect_t e;
+      entry_t entry;
+      h = log.headers[next_header];
+      next_header++;
+      step_armed();
+      if (h.kind == HEADER_ERROR) begin
+        e = error_expect(h.error);
+        if (h.error == 1 || h.error == 2) begin
+          e = with_key(e, h.context_id, h.source, h.tag, 1, 1);
+          e.value[141:112] = h.length[29:0];
+          e.mask[141:112] = '1;
+        end
+        ordered.push_back(log.keep(e));
+        return;
+      end
+      if (h.kind == HEADER_CONFIG) begin
+        age_limit = clamp_age_limit(int'(h.value[7:4]));
+        // ops already issued behind the write still end normally
+        if (mode == MODE_NORMAL) begin
+          if (h.value[0]) arm(CAUSE_REQUEST);
+          check_ages(0);
+          check_ages(1);
+        end
+        return;
+      end
+      if (mode != MODE_NORMAL) begin
+        e = with_message(base_expect(STATUS_SPILLED, 1), h);
+        ordered.push_back(log.keep(e));
+        host_count++;
+        return;
+      end
+      found = -1;
+      foreach (entries[i])
+        if (found < 0 && !entries[i].unexpected && receive_matches(entries[i].any_source, entries[i].any_tag,
+                                                                  entries[i].context_id, entries[i].source, entries[i].tag,
+                                                                  h.context_id, h.source, h.tag))
+          found = i;
+      if (found >= 0) begin
+        e = with_message(base_expect(STATUS_MATCH, 1), h);
+        e = with_flags(e, entries[found].any_source, entries[found].any_tag);
+        e = with_handle(e, log.commands[entries[found].id].handle);
+        e = with_age(e, age_low(entries[found]), age_high(entries[found]));
+        ordered.push_back(log.keep(e));
+        remove(found);
+        recent[0] = next_header - 1;
+        return;
+      end
+      entry.id = next_header - 1;
+      entry.unexpected = 1;
+      entry.in_list = 0;
+      entry.bin = bin_of(h.context_id, h.source, h.tag);
+      entry.age_low = 0;
+      entry.age_high = 0;
+      entry.any_source = 0;
+      entry.any_tag = 0;
+      entry.context_id = h.context_id;
+      entry.source = h.source;
+      entry.tag = h.tag;
+      if (!store(entry, 0)) begin
+        floating.push_back(log.keep(with_message(base_expect(STATUS_SPILLED, 1), h)));
+        triggers++;
+        arm(CAUSE_FULL);
+      end
+    endfunction
+
+    function void apply_command(op_log log);
+      command_op c;
+      header_op h;
+      int found;
+      expect_t e;
+      entry_t entry;
+      c = log.commands[next_command];
+      next_command++;
+      step_armed();
+      if (c.kind == COMMAND_ERROR) begin
+        e = error_expect(c.error);
+        e = with_key(e, c.context_id, c.source, c.tag, 1, 1);
+        e = with_handle(e, c.handle);
+        ordered.push_back(log.keep(e));
+        return;
+      end
+      if (c.kind == COMMAND_RESUME) begin
+        if (mode == MODE_NORMAL) begin
+          ordered.push_back(log.keep(with_handle(error_expect(6), c.handle)));
+        end else if (c.handle == host_count) begin
+          ordered.push_back(log.keep(with_handle(base_expect(STATUS_ACCEPTED, 0), host_count)));
+          mode = MODE_NORMAL;
+          host_count = 0;
+        end else begin
+          ordered.push_back(log.keep(with_handle(base_expect(STATUS_REFUSED, 0), host_count)));
+          mode = MODE_HELD;
+        end
+        return;
+      end
+      if (mode != MODE_NORMAL) begin
+        e = base_expect(STATUS_RETURNED, 0);
+        e = with_key(e, c.context_id, c.source, c.tag, !c.any_source, !c.any_tag);
+        e = with_flags(e, c.any_source, c.any_tag);
+        e = with_handle(e, c.handle);
+        ordered.push_back(log.keep(e));
+        host_count++;
+        return;
+      end
+      found = -1;
+      foreach (entries[i])
+        if (found < 0 && entries[i].unexpected && receive_matches(c.any_source, c.any_tag, c.context_id, c.source, c.tag,
+                                                                  entries[i].context_id, entries[i].source, entries[i].tag))
+          found = i;
+      if (found >= 0) begin
+        h = log.headers[entries[found].id];
+        e = with_message(base_expect(STATUS_MATCH, 1), h);
+        e = with_flags(e, c.any_source, c.any_tag);
+        e = with_handle(e, c.handle);
+        e = with_age(e, age_low(entries[found]), age_high(entries[found]));
+        ordered.push_back(log.keep(e));
+        recent[0] = entries[found].id;
+        remove(found);
+        return;
+      end
+      entry.id = next_command - 1;
+      entry.unexpected = 0;
+      entry.in_list = 0;
+      entry.bin = bin_of(c.context_id, c.source, c.tag);
+      entry.age_low = 0;
+      entry.age_high = 0;
+      entry.any_source = c.any_source;
+      entry.any_tag = c.any_tag;
+      entry.context_id = c.context_id;
+      entry.source = c.source;
+      entry.tag = c.tag;
+      if (!store(entry, c.any_source || c.any_tag)) begin
+        e = base_expect(STATUS_RETURNED, 0);
+        e = with_key(e, c.context_id, c.source, c.tag, !c.any_source, !c.any_tag);
+        e = with_flags(e, c.any_source, c.any_tag);
+        e = with_handle(e, c.handle);
+        floating.push_back(log.keep(e));
+        triggers++;
+        arm(CAUSE_FULL);
+      end
+    endfunction
+
+    // flush every stored entry with its age at the flush; order within the flush is free
+    function void enter_host(op_log log);
+      expect_t e;
+      int flushed;
+      flushed = entries.size();
+      foreach (entries[i]) begin
+        if (entries[i].unexpected) begin
+          e = with_message(base_expect(STATUS_SPILLED, 1), log.headers[entries[i].id]);
+        end else begin
+          command_op c;
+          c = log.commands[entries[i].id];
+          e = base_expect(STATUS_RETURNED, 0);
+          e = with_key(e, c.context_id, c.source, c.tag, !c.any_source, !c.any_tag);
+          e = with_flags(e, c.any_source, c.any_tag);
+          e = with_handle(e, c.handle);
+        end
+        bag.push_back(log.keep(with_age(e, age_low(entries[i]), age_high(entries[i]))));
+      end
+      foreach (floating[i]) bag.push_back(floating[i]);
+      floating.delete();
+      entries.delete();
+      list_fill = 0;
+      mode = MODE_HOST;
+      host_count = flushed + triggers;
+      triggers = 0;
+      armed = -1;
+    endfunction
+
+    function bit age_possible();
+      int limit;
+      limit = 1 << age_limit;
+      foreach (entries[i])
+        if (age_high(entries[i]) >= limit) return 1;
+      return 0;
+    endfunction
+
+    // states that differ only in the ages of their entries become one state with age ranges
+    function void widen(tmu_world other);
+      foreach (entries[i])
+        foreach (other.entries[j])
+          if (other.entries[j].id == entries[i].id && other.entries[j].unexpected == entries[i].unexpected) begin
+            if (other.entries[j].age_low < entries[i].age_low) entries[i].age_low = other.entries[j].age_low;
+            if (other.entries[j].age_high > entries[i].age_high) entries[i].age_high = other.entries[j].age_high;
+          end
+    endfunction
+
+    function bit message_unmatched(int header_index);
+      if (header_index < 0) return 0;
+      if (header_index >= next_header) return 1;
+      foreach (entries[i])
+        if (entries[i].unexpected && entries[i].id == header_index) return 1;
+      return 0;
+    endfunction
+
+    function int stored_count();
+      return entries.size();
+    endfunction
+  endclass
+
+  typedef tmu_world tmu_world_queue[$];
+
+  // the set of block states that agree with every completion seen so far
+  class tmu_scoreboard;
+    op_log log;
+    tmu_world worlds[$];
+    int age_offset_known;
+    int list_low_known;
+    int list_high_known;
+    int searched;
+    int widest;
+    int checked;
+    string failure;
+
+    // ring view kept by the testbench
+    int head_message;
+    longint low_credit_cycle;
+    int credits_now;
+
+    function new();
+      log = new();
+      age_offset_known = -1;
+      list_low_known = LIST_FEWEST;
+      list_high_known = LIST_MOST;
+      widest = 0;
+      checked = 0;
+      restart();
+    endfunction
+
+    function void restart();
+      tmu_world w;
+      log.headers.delete();
+      log.commands.delete();
+      log.pool.delete();
+      log.pool_hash.delete();
+      worlds.delete();
+      if (age_offset_known != 1) begin
+        w = new(0);
+        w.start();
+        w.list_low = list_low_known;
+        w.list_high = list_high_known;
+        worlds.push_back(w);
+      end
+      if (age_offset_known != 0) begin
+        w = new(1);
+        w.start();
+        w.list_low = list_low_known;
+        w.list_high = list_high_known;
+        worlds.push_back(w);
+      end
+      head_message = -1;
+      low_credit_cycle = -1000000;
+      credits_now = 0;
+    endfunction
+
+    function int available_headers(longint cutoff);
+      int n;
+      n = log.headers.size();
+      while (n > 0 && log.headers[n-1].accepted >= cutoff) n--;
+      return n;
+    endfunction
+
+    function int available_commands(longint cutoff);
+      int n;
+      n = log.commands.size();
+      while (n > 0 && log.commands[n-1].accepted >= cutoff) n--;
+      return n;
+    endfunction
+
+    function longint last_accepted(tmu_world w);
+      longint t;
+      t = -1000000;
+      if (w.next_header > 0) t = log.headers[w.next_header-1].accepted;
+      if (w.next_command > 0 && log.commands[w.next_command-1].accepted > t) t = log.commands[w.next_command-1].accepted;
+      return t;
+    endfunction
+
+    // the ring cause may have held at this point of the merge, or a few ops before it with the head message's op in flight
+    function bit ring_possible(tmu_world w);
+      if (w.mode != MODE_NORMAL || head_message < 0 || low_credit_cycle < 0) return 0;
+      if (low_credit_cycle < last_accepted(w)) return 0;
+      return w.message_unmatched(head_message) || w.recently_matched(head_message);
+    endfunction
+
+    // every way to go one op further
+    function void successors(tmu_world w, int headers, int commands, bit quiet, ref tmu_world next[$]);
+      tmu_world n;
+      next.delete();
+      if (w.armed >= 0) begin
+        n = w.copy();
+        n.enter_host(log);
+        next.push_back(n);
+        if (w.armed == 0) return;
+      end else if (w.mode == MODE_NORMAL && ring_possible(w)) begin
+        n = w.copy();
+        n.cause = CAUSE_RING;
+        n.enter_host(log);
+        next.push_back(n);
+      end else if (w.mode == MODE_NORMAL && w.age_possible()) begin
+        n = w.copy();
+        n.arm(CAUSE_AGE);
+        next.push_back(n);
+      end
+      if (w.next_header < headers && w.mode != MODE_HELD) begin
+        n = w.copy();
+        n.apply_header(log);
+        next.push_back(n);
+        if (n.list_split) begin
+          n = w.copy();
+          n.list_choice = 1;
+          n.apply_header(log);
+          n.list_choice = 0;
+          next.push_back(n);
+        end
+      end
+      if (w.next_command < commands) begin
+        n = w.copy();
+        n.apply_command(log);
+        next.push_back(n);
+        if (n.list_split) begin
+          n = w.copy();
+          n.list_choice = 1;
+          n.apply_command(log);
+          n.list_choice = 0;
+          next.push_back(n);
+        end
+      end
+      foreach (next[i]) next[i].list_split = 0;
+    endfunction
+
+    // explain one completion that became visible at cycle visible; returns 0 when no merge explains it
+    function bit observe(bit [255:0] seen, longint visible, output int message, output bit flushed);
+      tmu_world stack[$];
+      tmu_world results[$];
+      tmu_world next[$];
+      tmu_world w;
+      tmu_world t;
+      bit visited[longint];
+      bit kept[longint];
+      int headers;
+      int commands;
+      int m;
+      bit f;
+      string example;
+      message = -1;
+      flushed = 0;
+      headers = available_headers(visible);
+      commands = available_commands(visible);
+      searched = 0;
+      example = "";
+      foreach (worlds[i]) stack.push_back(worlds[i]);
+      while (stack.size() != 0) begin
+        w = stack.pop_back();
+        searched++;
+        if (searched > SEARCH_LIMIT) begin
+          failure = $sformatf("merge search wider than %0d states", SEARCH_LIMIT);
+          return 0;
+        end
+        if (w.floating.size() != 0 || w.waiting()) begin
+          int index;
+          int kind;
+          index = w.find(log, seen, kind);
+          if (index >= 0) begin
+            longint s;
+            t = w.copy();
+            t.take(log, index, kind, m, f);
+            s = t.signature(log);
+            if (!kept.exists(s)) begin
+              kept[s] = 1;
+              results.push_back(t);
+              message = m;
+              flushed = f;
+            end
+            continue;
+          end
+          if (w.waiting()) begin
+            if (example == "") example = $sformatf("expected %s", w.owed(log));
+            continue;
+          end
+        end
+        successors(w, headers, commands, 0, next);
+        if (next.size() == 0 && example == "")
+          example = $sformatf("no op left to explain it (headers %0d of %0d, commands %0d of %0d)", w.next_header, headers,
+                              w.next_command, commands);
+        foreach (next[i]) begin
+          longint s;
+          s = next[i].signature(log);
+          if (!visited.exists(s)) begin
+            visited[s] = 1;
+            stack.push_back(next[i]);
+          end
+        end
+      end
+      if (searched > widest) widest = searched;
+      if (results.size() == 0) begin
+        failure = $sformatf("completion %s fits no order of operations; %s", describe(seen), example);
+        return 0;
+      end
+      worlds = merge(prune(results, headers, commands));
+      settle_offset();
+      checked++;
+      release_pool();
+      return 1;
+    endfunction
+
+    // a state that another state reaches by applying more ops of one stream adds nothing: drop it
+    function void prune_walk(tmu_world from, bit header_stream, int headers, int commands, ref int index_of[longint],
+                             ref bit gone[$]);
+      tmu_world w;
+      longint s;
+      w = from;
+      for (int step = 0; step < 64; step++) begin
+        if (header_stream) begin
+          if (w.next_header >= headers || w.mode == MODE_HELD) return;
+          w = w.copy();
+          w.apply_header(log);
+        end else begin
+          if (w.next_command >= commands) return;
+          w = w.copy();
+          w.apply_command(log);
+        end
+        if (!w.idle() || w.armed == 0) return;
+        s = w.signature(log);
+        if (index_of.exists(s)) gone[index_of[s]] = 1;
+      end
+    endfunction
+
+    function tmu_world_queue prune(tmu_world results[$], int headers, int commands);
+      int index_of[longint];
+      bit gone[$];
+      tmu_world kept[$];
+      if (results.size() < 2) return results;
+      results.sort() with (item.next_header + item.next_command);
+      foreach (results[i]) begin
+        index_of[results[i].signature(log)] = i;
+        gone.push_back(0);
+      end
+      foreach (results[i])
+        if (!gone[i]) begin
+          prune_walk(results[i], 0, headers, commands, index_of, gone);
+          prune_walk(results[i], 1, headers, commands, index_of, gone);
+        end
+      foreach (results[i])
+        if (!gone[i]) kept.push_back(results[i]);
+      return kept;
+    endfunction
+
+    function tmu_world_queue merge(tmu_world results[$]);
+      int index_of[longint];
+      tmu_world merged[$];
+      longint shape;
+      if (results.size() < 2) return results;
+      foreach (results[i]) begin
+        shape = results[i].signature(log, 0);
+        if (index_of.exists(shape)) begin
+          merged[index_of[shape]].widen(results[i]);
+        end else begin
+          index_of[shape] = merged.size();
+          merged.push_back(results[i]);
+        end
+      end
+      return merged;
+    endfunction
+
+    function void settle_offset();
+      bit seen_offset[2];
+      int low;
+      int high;
+      low = LIST_MOST;
+      high = LIST_FEWEST;
+      foreach (worlds[i]) begin
+        if (worlds[i].list_low < low) low = worlds[i].list_low;
+        if (worlds[i].list_high > high) high = worlds[i].list_high;
+      end
+      if (worlds.size() != 0) begin
+        list_low_known = low;
+        list_high_known = high;
+      end
+      if (age_offset_known >= 0) return;
+      seen_offset[0] = 0;
+      seen_offset[1] = 0;
+      foreach (worlds[i]) seen_offset[worlds[i].age_offset] = 1;
+      if (seen_offset[0] != seen_offset[1]) age_offset_known = seen_offset[1] ? 1 : 0;
+    endfunction
+
+    // the block has been quiet: every accepted op must have taken effect and owes nothing
+    function bit settle(bit ring_definite);
+      tmu_world stack[$];
+      tmu_world results[$];
+      tmu_world next[$];
+      tmu_world w;
+      bit visited[longint];
+      bit kept[longint];
+      int headers;
+      int commands;
+      string example;
+      headers = log.headers.size();
+      commands = log.commands.size();
+      searched = 0;
+      example = "";
+      foreach (worlds[i]) stack.push_back(worlds[i]);
+      while (stack.size() != 0) begin
+        w = stack.pop_back();
+        searched++;
+        if (searched > SEARCH_LIMIT) begin
+          failure = $sformatf("merge search wider than %0d states", SEARCH_LIMIT);
+          return 0;
+        end
+        if (!w.idle()) begin
+          if (example == "") example = $sformatf("still expected %s", w.owed(log));
+          continue;
+        end
+        successors(w, headers, commands, 1, next);
+        if ((w.next_header >= headers || w.mode == MODE_HELD) && w.next_command >= commands && w.armed < 0) begin
+          if (ring_definite && w.mode == MODE_NORMAL && w.message_unmatched(head_message)) begin
+            if (example == "") example = "host mode expected: the head message is unmatched and fewer than four slots are free";
+          end else begin
+            longint s;
+            s = w.signature(log);
+            if (!kept.exists(s)) begin
+              kept[s] = 1;
+              results.push_back(w);
+            end
+          end
+        end
+        foreach (next[i]) begin
+          longint s;
+          s = next[i].signature(log);
+          if (!visited.exists(s)) begin
+            visited[s] = 1;
+            stack.push_back(next[i]);
+          end
+        end
+      end
+      if (searched > widest) widest = searched;
+      if (results.size() == 0) begin
+        failure = $sformatf("block quiet but %s", example);
+        return 0;
+      end
+      worlds = results;
+      settle_offset();
+      release_pool();
+      return 1;
+    endfunction
+
+    // the pool of owed completions is emptied whenever no state owes one
+    function void release_pool();
+      foreach (worlds[i])
+        if (!worlds[i].idle()) return;
+      log.pool.delete();
+      log.pool_hash.delete();
+    endfunction
+
+    function string op_text(bit header, int index);
+      if (header) begin
+        header_op h;
+        h = log.headers[index];
+        case (h.kind)
+          HEADER_MESSAGE: return $sformatf("H%0d %s %0h/%0h/%0h slot %0d at %0d", index, h.rendezvous ? "rdv" : "eager",
+                                           h.context_id, h.source, h.tag, h.slot, h.accepted);
+          HEADER_CONFIG: return $sformatf("H%0d config %0h at %0d", index, h.value, h.accepted);
+          default: return $sformatf("H%0d error %0d at %0d", index, h.error, h.accepted);
+        endcase
+      end else begin
+        command_op c;
+        c = log.commands[index];
+        case (c.kind)
+          COMMAND_POST: return $sformatf("C%0d post %0h/%0h/%0h any %0d%0d handle %0h at %0d", index, c.context_id, c.source, c.tag,
+                                         c.any_source, c.any_tag, c.handle, c.accepted);
+          COMMAND_RESUME: return $sformatf("C%0d resume %0d at %0d", index, c.handle, c.accepted);
+          default: return $sformatf("C%0d error %0d at %0d", index, c.error, c.accepted);
+        endcase
+      end
+    endfunction
+
+    // the states before a failure and the operations still open in them
+    function void dump();
+      int first_header;
+      int first_command;
+      first_header = log.headers.size();
+      first_command = log.commands.size();
+      foreach (worlds[i]) begin
+        $display("  state %0d: cause %0d header %0d command %0d mode %0d armed %0d count %0d stored %0d list %0d owed %0d/%0d/%0d offset %0d",
+                 i, worlds[i].cause, worlds[i].next_header, worlds[i].next_command, worlds[i].mode, worlds[i].armed, worlds[i].host_count,
+                 worlds[i].entries.size(), worlds[i].list_fill, worlds[i].ordered.size(), worlds[i].bag.size(),
+                 worlds[i].floating.size(), worlds[i].age_offset);
+        if (worlds[i].next_header < first_header) first_header = worlds[i].next_header;
+        if (worlds[i].next_command < first_command) first_command = worlds[i].next_command;
+      end
+      if (worlds.size() != 0)
+        foreach (worlds[0].entries[i])
+          $display("  stored %s %0d age %0d %s", worlds[0].entries[i].unexpected ? "message" : "receive", worlds[0].entries[i].id,
+                   worlds[0].age_low(worlds[0].entries[i]), worlds[0].entries[i].in_list ? "list" : "way");
+      for (int i = first_header; i < log.headers.size() && i < first_header + 24; i++) $display("  open %s", op_text(1, i));
+      for (int i = first_command; i < log.commands.size() && i < first_command + 24; i++) $display("  open %s", op_text(0, i));
+      $display("  ring head header %0d, low credits at %0d, credits %0d", head_message, low_credit_cycle, credits_now);
+    endfunction
+
+    function void pin_list(int entries);
+      list_low_known = entries;
+      list_high_known = entries;
+      foreach (worlds[i]) begin
+        worlds[i].list_low = entries;
+        worlds[i].list_high = entries;
+      end
+    endfunction
+
+    function int stored_entries();
+      int most;
+      most = 0;
+      foreach (worlds[i])
+        if (worlds[i].stored_count() > most) most = worlds[i].stored_count();
+      return most;
+    endfunction
+
+    function bit in_host_mode();
+      foreach (worlds[i])
+        if (worlds[i].mode != MODE_NORMAL) return 1;
+      return 0;
+    endfunction
+  endclass
+
+endpackage

@@ -1,0 +1,2131 @@
+`timescale 1ns/1ps
+
+package tmu_bench_pkg;
+  import tmu_model_pkg::*;
+
+  localparam int ITEM_MESSAGE = 0;
+  localparam int ITEM_CONFIG = 1;
+  localparam int ITEM_RAW = 2;
+
+  localparam int COMMAND_ITEM_POST = 0;
+  localparam int COMMAND_ITEM_RAW = 1;
+  localparam int COMMAND_ITEM_RESUME = 2;
+
+  class parser_item;
+    bit [255:0] beat;
+    bit [511:0] beats[$];
+    bit [7:0] payload[$];
+    int gap;
+    bit forced;
+    bit convertible;
+    bit with_payload;
+    int probe;
+  endclass
+
+  class message_rec;
+    int id;
+    bit rendezvous;
+    bit [15:0] context_id;
+    bit [23:0] source;
+    bit [31:0] tag;
+    int length;
+    bit [511:0] beats[$];
+    longint accepted;
+    int probe;
+  endclass
+
+  class receive_rec;
+    bit [31:0] handle;
+    bit any_source;
+    bit any_tag;
+    bit [15:0] context_id;
+    bit [23:0] source;
+    bit [31:0] tag;
+  endclass
+
+  class command_item;
+    int kind;
+    receive_rec receive;
+    bit [127:0] beat;
+    int gap;
+    longint not_before;
+  endclass
+
+  class ring_rec;
+    int message;
+    int header;
+    int slots;
+    bit released;
+    longint released_at;
+  endclass
+
+  class held_message;
+    int message;
+    bit [15:0] context_id;
+    bit [23:0] source;
+    bit [31:0] tag;
+    bit flushed;
+    int age;
+    int arrival;
+  endclass
+
+  class held_receive;
+    receive_rec receive;
+    bit flushed;
+    int age;
+    int arrival;
+  endclass
+
+  // xorshift64* stream
+  class random_stream;
+    longint unsigned state;
+
+    function new(longint unsigned seed);
+      state = seed ^ 64'h2545F4914F6CDD1D;
+      if (state == 0) state = 1;
+      void'(next());
+      void'(next());
+    endfunction
+
+    function longint unsigned next();
+      state = state ^ (state >> 12);
+      state = state ^ (state << 25);
+      state = state ^ (state >> 27);
+      return state * 64'h2545F4914F6CDD1D;
+    endfunction
+
+    function int range(int low, int high);
+      longint unsigned span;
+      span = longint'(high - low + 1);
+      return low + int'((next() >> 16) % span);
+    endfunction
+
+    function bit chance(int percent);
+      return range(0, 99) < percent;
+    endfunction
+  endclass
+endpackage
+
+module tmu_tb;
+  import tmu_model_pkg::*;
+  import tmu_bench_pkg::*;
+
+  localparam int QUIET_CYCLES = 700;
+  localparam int CREDIT_RETURN_CYCLES = 4;
+  localparam int RESET_ENTRY_CYCLES = 3;
+  localparam int RESET_EXIT_CYCLES = 4;
+  localparam int RESET_RETURN_CYCLES = 64;
+  localparam int LATENCY_LIMIT = 8;
+
+  logic clk;
+  logic rst_n;
+  logic scan_en;
+  logic [15:0] scan_in;
+  logic [15:0] scan_out;
+  logic [255:0] hdr_data;
+  logic hdr_valid;
+  logic hdr_ready;
+  logic [127:0] cmd_data;
+  logic cmd_valid;
+  logic cmd_ready;
+  logic [511:0] pld_data;
+  logic pld_last;
+  logic pld_valid;
+  logic pld_ready;
+  logic [8:0] crd_count;
+  logic crd_valid;
+  logic [255:0] cpl_data;
+  logic cpl_valid;
+  logic cpl_ready;
+  logic [511:0] dlv_data;
+  logic dlv_last;
+  logic dlv_valid;
+  logic dlv_ready;
+
+  tmu dut (
+    .clk(clk),
+    .rst_n(rst_n),
+    .scan_en(scan_en),
+    .scan_in(scan_in),
+    .scan_out(scan_out),
+    .hdr_data(hdr_data),
+    .hdr_valid(hdr_valid),
+    .hdr_ready(hdr_ready),
+    .cmd_data(cmd_data),
+    .cmd_valid(cmd_valid),
+    .cmd_ready(cmd_ready),
+    .pld_data(pld_data),
+    .pld_last(pld_last),
+    .pld_valid(pld_valid),
+    .pld_ready(pld_ready),
+    .crd_count(crd_count),
+    .crd_valid(crd_valid),
+    .cpl_data(cpl_data),
+    .cpl_valid(cpl_valid),
+    .cpl_ready(cpl_ready),
+    .dlv_data(dlv_data),
+    .dlv_last(dlv_last),
+    .dlv_valid(dlv_valid),
+    .dlv_ready(dlv_ready)
+  );
+
+  // run settings
+  real period_ns;
+  string test_name;
+  int seed;
+  random_stream rng;
+
+  // clock
+  int high_ps;
+  int low_ps;
+  initial begin
+    clk = 1'b0;
+    if (!$value$plusargs("period_ns=%f", period_ns)) period_ns = 1.06667;
+    high_ps = $rtoi(period_ns * 500.0 + 0.5);
+    low_ps = $rtoi(period_ns * 1000.0 + 0.5) - high_ps;
+    forever begin
+      #(high_ps / 1000.0);
+      clk = 1'b1;
+      #(low_ps / 1000.0);
+      clk = 1'b0;
+    end
+  end
+
+  // bench state
+  longint cycle;
+  tmu_scoreboard board;
+  message_rec messages[$];
+  parser_item parser_queue[$];
+  bit [511:0] beat_queue[$];
+  bit beat_last_queue[$];
+  command_item command_queue[$];
+  command_item resume_queue[$];
+  ring_rec ring[$];
+  int delivery_queue[$];
+  int delivery_beat;
+  int credits;
+  int ring_used;
+  int tail_slot;
+  longint last_popped_release;
+
+  // drive registers
+  bit header_busy;
+  parser_item header_item;
+  int header_slots;
+  bit header_forced_short;
+  longint last_header_cycle;
+  bit payload_busy;
+  bit command_busy;
+  command_item command_current;
+  longint last_command_cycle;
+
+  // stall settings
+  int header_gap_percent;
+  int command_gap_percent;
+  int payload_gap_percent;
+  int completion_ready_percent;
+  int delivery_ready_percent;
+  bit completion_hold;
+  bit delivery_hold;
+
+  // host
+  int host_state;
+  int host_consumed;
+  int host_arrival;
+  int next_handle;
+  receive_rec outstanding[bit [31:0]];
+  bit [31:0] outstanding_order[$];
+  held_message host_messages[$];
+  held_receive host_receives[$];
+  int host_mode_entries;
+  int refusals;
+  int acceptances;
+  int host_matched;
+
+  localparam int HOST_NORMAL = 0;
+  localparam int HOST_WAIT_REFUSAL = 1;
+  localparam int HOST_WAIT_ACCEPT = 2;
+
+  // monitors
+  bit completion_pending;
+  bit [255:0] completion_last;
+  bit completion_stalled;
+  bit [511:0] delivery_data_last;
+  bit delivery_last_last;
+  bit delivery_stalled;
+  int quiet;
+  longint reset_fall_cycle;
+  longint reset_rise_cycle;
+  bit reset_low;
+  bit awaiting_first_access;
+  bit first_access_check;
+
+  // counts
+  int headers_accepted;
+  int commands_accepted;
+  int beats_accepted;
+  int beats_delivered;
+  int completions_seen;
+  int status_seen[8];
+  int error_seen[8];
+  int check_completions;
+  int check_beats;
+  int check_credits;
+  int check_protocol;
+  int check_latency;
+  int check_reset;
+  int check_host;
+  int latency_worst;
+  int latency_probes;
+  bit latency_enforced;
+  int credit_returns;
+  int most_worlds;
+
+  bit completion_flushed;
+  int completion_message;
+  bit first_access_pending;
+  int control_age_limit;
+  bit host_keep_returns;
+  int host_think_cycles;
+  bit verbose;
+  int receives_kept;
+  int list_entries;
+  longint last_beat_cycle;
+  longint dump_cycle;
+
+  // figure windows
+  bit match_window;
+  longint match_window_cycles;
+  int match_window_transfers;
+  bit match_window_starved;
+  bit payload_window;
+  longint payload_window_cycles;
+  int payload_window_in;
+  int payload_window_out;
+  bit payload_window_starved;
+
+  function automatic void fail(string reason);
+    $display("BENCH FAIL %s (test %s, cycle %0d, time %0t)", reason, test_name, cycle, $realtime);
+    $fatal(1, "BENCH FAIL %s", reason);
+  endfunction
+
+  // message records and stimulus builders
+  function automatic bit [7:0] random_byte();
+    return 8'(rng.next() >> 40);
+  endfunction
+
+  function automatic parser_item eager_item(bit [15:0] context_id, bit [23:0] source, bit [31:0] tag, int length, int offset);
+    parser_item item;
+    int beats;
+    item = new();
+    item.beat = header_beat(0, offset, context_id, source, tag, length, {rng.next(), rng.next()});
+    item.beat[255:128] = '0;
+    for (int i = 0; i < length; i++) item.payload.push_back(random_byte());
+    beats = payload_beats(length, offset);
+    for (int b = 0; b < beats; b++) begin
+      bit [511:0] data;
+      for (int i = 0; i < 64; i++) begin
+        int position;
+        position = b * 64 + i - offset;
+        data[8*i+:8] = (position >= 0 && position < length) ? item.payload[position] : random_byte();
+      end
+      item.beats.push_back(data);
+    end
+    item.gap = 0;
+    item.forced = 0;
+    item.convertible = 0;
+    item.with_payload = 0;
+    item.probe = 0;
+    return item;
+  endfunction
+
+  function automatic parser_item rendezvous_item(bit [15:0] context_id, bit [23:0] source, bit [31:0] tag, int length);
+    parser_item item;
+    item = new();
+    item.beat = header_beat(1, 0, context_id, source, tag, length, {rng.next(), rng.next()});
+    item.gap = 0;
+    item.forced = 0;
+    item.convertible = 0;
+    item.with_payload = 0;
+    item.probe = 0;
+    return item;
+  endfunction
+
+  function automatic parser_item config_item(bit [7:0] address, bit [31:0] value);
+    parser_item item;
+    item = new();
+    item.beat = config_beat(address, value);
+    item.gap = 0;
+    item.forced = 0;
+    item.convertible = 0;
+    item.with_payload = 0;
+    item.probe = 0;
+    return item;
+  endfunction
+
+  function automatic parser_item raw_item(bit [255:0] beat);
+    parser_item item;
+    item = new();
+    item.beat = beat;
+    item.gap = 0;
+    item.forced = 1;
+    item.convertible = 0;
+    item.with_payload = 0;
+    item.probe = 0;
+    return item;
+  endfunction
+
+  function automatic int item_slots(parser_item item);
+    int kind;
+    int length;
+    kind = int'(item.beat[1:0]);
+    length = int'(item.beat[109:80]);
+    if (kind == 1) return 1;
+    if (kind == 0 && length <= MAX_EAGER_BYTES) return eager_slots(length);
+    return 0;
+  endfunction
+
+  function automatic void convert_to_rendezvous(parser_item item);
+    item.beat[1:0] = 2'd1;
+    item.beat[7:2] = '0;
+    item.beat[255:128] = {rng.next(), rng.next()};
+    item.beats.delete();
+    item.payload.delete();
+  endfunction
+
+  function automatic void send(parser_item item);
+    parser_queue.push_back(item);
+  endfunction
+
+  function automatic receive_rec new_receive(bit [15:0] context_id, bit [23:0] source, bit [31:0] tag, bit any_source, bit any_tag);
+    receive_rec r;
+    r = new();
+    r.handle = next_handle;
+    next_handle++;
+    r.any_source = any_source;
+    r.any_tag = any_tag;
+    r.context_id = context_id;
+    r.source = source;
+    r.tag = tag;
+    return r;
+  endfunction
+
+  function automatic bit [31:0] post(bit [15:0] context_id, bit [23:0] source, bit [31:0] tag, bit any_source = 0, bit any_tag = 0,
+                                    int gap = 0);
+    command_item c;
+    c = new();
+    c.kind = COMMAND_ITEM_POST;
+    c.receive = new_receive(context_id, source, tag, any_source, any_tag);
+    if (any_source) c.receive.source = 24'(rng.next());
+    if (any_tag) c.receive.tag = 32'(rng.next());
+    c.gap = gap;
+    c.not_before = 0;
+    command_queue.push_back(c);
+    return c.receive.handle;
+  endfunction
+
+  function automatic void raw_command(bit [127:0] beat, int gap = 0);
+    command_item c;
+    c = new();
+    c.kind = COMMAND_ITEM_RAW;
+    c.beat = beat;
+    c.gap = gap;
+    c.not_before = 0;
+    command_queue.push_back(c);
+  endfunction
+
+  // bins by tag: the hash has no initial value, so bin(context, source, tag) = bin(context, source, 0) ^ bin(0, 0, tag)
+  int tag_bins[256][$];
+
+  function automatic void build_tag_bins();
+    for (int b = 0; b < 256; b++) tag_bins[b].delete();
+    for (int t = 0; t < 16384; t++) tag_bins[bin_of(16'd0, 24'd0, 32'(t))].push_back(t);
+  endfunction
+
+  function automatic bit [31:0] tag_in_bin(bit [15:0] context_id, bit [23:0] source, int bin, int nth);
+    int b;
+    bit [31:0] tag;
+    b = bin ^ int'(bin_of(context_id, source, 32'd0));
+    if (nth >= tag_bins[b].size()) fail($sformatf("no tag number %0d in bin %0d", nth, bin));
+    tag = 32'(tag_bins[b][nth]);
+    if (bin_of(context_id, source, tag) != 8'(bin)) fail("bin hash is not linear");
+    return tag;
+  endfunction
+
+  // header acceptance
+  function automatic void header_accepted(parser_item item, int slots, bit short);
+    header_op h;
+    message_rec m;
+    ring_rec r;
+    int kind;
+    int length;
+    h = new();
+    kind = int'(item.beat[1:0]);
+    length = int'(item.beat[109:80]);
+    h.context_id = item.beat[23:8];
+    h.source = item.beat[47:24];
+    h.tag = item.beat[79:48];
+    h.length = length;
+    h.offset = int'(item.beat[7:2]);
+    h.rendezvous = (kind == 1);
+    h.accepted = cycle;
+    h.value = item.beat[47:16];
+    h.error = 0;
+    h.message = -1;
+    h.slot = 0;
+    h.slots = 0;
+    if (kind == 3) begin
+      h.kind = HEADER_ERROR;
+      h.error = 3;
+    end else if (kind == 2) begin
+      h.kind = (item.beat[15:8] == 8'd0) ? HEADER_CONFIG : HEADER_ERROR;
+      h.error = (item.beat[15:8] == 8'd0) ? 0 : 5;
+    end else if (kind == 0 && length > MAX_EAGER_BYTES) begin
+      h.kind = HEADER_ERROR;
+      h.error = 2;
+    end else if (short) begin
+      h.kind = HEADER_ERROR;
+      h.error = 1;
+    end else begin
+      h.kind = HEADER_MESSAGE;
+      h.slot = tail_slot;
+      h.slots = slots;
+      m = new();
+      m.id = messages.size();
+      m.rendezvous = (kind == 1);
+      m.context_id = h.context_id;
+      m.source = h.source;
+      m.tag = h.tag;
+      m.length = length;
+      m.accepted = cycle;
+      m.probe = item.probe;
+      if (m.rendezvous) begin
+        m.beats.push_back({384'd0, item.beat[255:128]});
+      end else begin
+        for (int b = 0; b < eager_rows(length); b++) begin
+          bit [511:0] data;
+          data = '0;
+          for (int i = 0; i < 64; i++)
+            if (b * 64 + i < length) data[8*i+:8] = item.payload[b*64+i];
+          m.beats.push_back(data);
+        end
+      end
+      messages.push_back(m);
+      h.message = m.id;
+      r = new();
+      r.message = m.id;
+      r.header = board.log.headers.size();
+      r.slots = slots;
+      r.released = 0;
+      r.released_at = 0;
+      ring.push_back(r);
+      tail_slot = (tail_slot + slots) % SLOTS;
+      ring_used += slots;
+    end
+    board.log.headers.push_back(h);
+    headers_accepted++;
+    if (kind == 0 && !item.with_payload)
+      foreach (item.beats[b]) begin
+        beat_queue.push_back(item.beats[b]);
+        beat_last_queue.push_back(b == item.beats.size() - 1);
+      end
+  endfunction
+
+  function automatic void command_accepted(command_item c);
+    command_op op;
+    bit [127:0] beat;
+    int opcode;
+    op = new();
+    beat = c.beat;
+    opcode = int'(beat[1:0]);
+    op.any_source = beat[2];
+    op.any_tag = beat[3];
+    op.context_id = beat[23:8];
+    op.source = beat[47:24];
+    op.tag = beat[79:48];
+    op.handle = beat[111:80];
+    op.accepted = cycle;
+    op.error = (opcode >= 2) ? 4 : 0;
+    op.kind = (opcode == 0) ? COMMAND_POST : (opcode == 1) ? COMMAND_RESUME : COMMAND_ERROR;
+    board.log.commands.push_back(op);
+    commands_accepted++;
+    if (c.kind == COMMAND_ITEM_POST) begin
+      outstanding[c.receive.handle] = c.receive;
+      outstanding_order.push_back(c.receive.handle);
+    end
+  endfunction
+
+  function automatic bit [127:0] receive_beat(receive_rec r);
+    return command_beat(0, r.any_source, r.any_tag, r.context_id, r.source, r.tag, r.handle);
+  endfunction
+
+  // host lists, oldest first: flushed entries by age, then arrivals
+  function automatic bit held_older(bit flushed_a, int age_a, int arrival_a, bit flushed_b, int age_b, int arrival_b);
+    if (flushed_a != flushed_b) return flushed_a;
+    if (flushed_a && age_a != age_b) return age_a > age_b;
+    return arrival_a < arrival_b;
+  endfunction
+
+  function automatic int host_message_for(receive_rec r);
+    int best;
+    best = -1;
+    foreach (host_messages[i])
+      if (receive_matches(r.any_source, r.any_tag, r.context_id, r.source, r.tag, host_messages[i].context_id,
+                          host_messages[i].source, host_messages[i].tag))
+        if (best < 0 || held_older(host_messages[i].flushed, host_messages[i].age, host_messages[i].arrival,
+                                   host_messages[best].flushed, host_messages[best].age, host_messages[best].arrival))
+          best = i;
+    return best;
+  endfunction
+
+  function automatic void host_pair_lists();
+    held_receive sorted[$];
+    command_item c;
+    command_item reposts[$];
+    int found;
+    sorted = host_receives;
+    sorted.sort() with (item.flushed ? (item.age - 1000000) : item.arrival);
+    foreach (sorted[i]) begin
+      found = host_message_for(sorted[i].receive);
+      if (found >= 0) begin
+        host_messages.delete(found);
+        host_matched++;
+      end else if (!host_keep_returns) begin
+        c = new();
+        c.kind = COMMAND_ITEM_POST;
+        c.receive = sorted[i].receive;
+        c.gap = 0;
+        c.not_before = 0;
+        c.not_before = 0;
+        reposts.push_back(c);
+      end
+    end
+    host_receives.delete();
+    for (int i = reposts.size() - 1; i >= 0; i--) command_queue.push_front(reposts[i]);
+  endfunction
+
+  function automatic void host_begin(string cause);
+    command_item c;
+    if (host_state != HOST_NORMAL) return;
+    host_state = HOST_WAIT_REFUSAL;
+    host_consumed = 0;
+    host_mode_entries++;
+    c = new();
+    c.kind = COMMAND_ITEM_RESUME;
+    c.beat = command_beat(1, 0, 0, 16'd0, 24'd0, 32'd0, 32'd0);
+    c.gap = 0;
+    c.not_before = 0;
+    resume_queue.push_back(c);
+  endfunction
+
+  // completions as the host consumes them
+  function automatic void completion_consumed(bit [255:0] c, int message, bit flushed);
+    int status;
+    bit [31:0] handle;
+    status = int'(c[3:0]);
+    handle = c[111:80];
+    status_seen[status]++;
+    if (status == STATUS_ERROR) error_seen[c[183:176] & 8'h7]++;
+    case (status)
+      STATUS_MATCH: begin
+        if (!outstanding.exists(handle)) fail($sformatf("match for handle %0h, which is not posted", handle));
+        outstanding.delete(handle);
+      end
+      STATUS_SPILLED: begin
+        held_message h;
+        host_begin("spilled");
+        host_consumed++;
+        h = new();
+        h.message = message;
+        h.context_id = c[23:8];
+        h.source = c[47:24];
+        h.tag = c[79:48];
+        h.flushed = flushed;
+        h.age = int'(c[159:144]);
+        h.arrival = host_arrival++;
+        host_messages.push_back(h);
+      end
+      STATUS_RETURNED: begin
+        held_receive h;
+        host_begin("returned");
+        host_consumed++;
+        if (!outstanding.exists(handle)) fail($sformatf("returned receive %0h, which is not posted", handle));
+        h = new();
+        h.receive = outstanding[handle];
+        h.flushed = flushed;
+        h.age = int'(c[159:144]);
+        h.arrival = host_arrival++;
+        host_receives.push_back(h);
+        outstanding.delete(handle);
+      end
+      STATUS_REFUSED: begin
+        command_item r;
+        check_host++;
+        if (host_state != HOST_WAIT_REFUSAL) fail("resume refused while the host sent none");
+        if (int'(handle) != host_consumed)
+          fail($sformatf("refusal carries count %0d, the host consumed %0d host-mode completions before it", handle, host_consumed));
+        refusals++;
+        host_pair_lists();
+        host_state = HOST_WAIT_ACCEPT;
+        r = new();
+        r.kind = COMMAND_ITEM_RESUME;
+        r.beat = command_beat(1, 0, 0, 16'd0, 24'd0, 32'd0, 32'(host_consumed));
+        r.gap = 0;
+        r.not_before = cycle + host_think_cycles;
+        resume_queue.push_back(r);
+      end
+      STATUS_ACCEPTED: begin
+        check_host++;
+        if (host_state != HOST_WAIT_ACCEPT) fail("resume accepted before the refusal");
+        if (int'(handle) != host_consumed) fail($sformatf("accepted resume carries count %0d, host consumed %0d", handle, host_consumed));
+        acceptances++;
+        host_state = HOST_NORMAL;
+      end
+      default: ;
+    endcase
+  endfunction
+
+  // next command for the host to send, after its own list has had first pick
+  function automatic command_item next_command();
+    command_item c;
+    int found;
+    if (resume_queue.size() != 0) begin
+      if (cycle < resume_queue[0].not_before) return null;
+      return resume_queue.pop_front();
+    end
+    if (host_state != HOST_NORMAL) return null;
+    while (command_queue.size() != 0) begin
+      c = command_queue[0];
+      if (c.gap > 0 && cycle - last_command_cycle <= c.gap) return null;
+      if (c.kind != COMMAND_ITEM_POST) return command_queue.pop_front();
+      found = host_message_for(c.receive);
+      if (found < 0) return command_queue.pop_front();
+      host_messages.delete(found);
+      host_matched++;
+      void'(command_queue.pop_front());
+    end
+    return null;
+  endfunction
+
+  function automatic void dump_ring();
+    for (int i = 0; i < ring.size() && i < 4; i++)
+      $display("  ring %0d: message %0d header %0d slots %0d released %0d at %0d", i, ring[i].message, ring[i].header, ring[i].slots,
+               ring[i].released, ring[i].released_at);
+    for (int i = 0; i < delivery_queue.size() && i < 4; i++) $display("  delivery owed: message %0d", delivery_queue[i]);
+    $display("  credits %0d, slots in use %0d, beats queued %0d, pld valid %b ready %b, dlv valid %b ready %b, last beat at %0d",
+             credits, ring_used, beat_queue.size(), pld_valid, pld_ready, dlv_valid, dlv_ready, last_beat_cycle);
+  endfunction
+
+  // ring and credits
+  function automatic int head_header();
+    foreach (ring[i])
+      if (!ring[i].released) return ring[i].header;
+    return -1;
+  endfunction
+
+  function automatic void credit_return(int count);
+    int passed;
+    check_credits++;
+    credit_returns++;
+    if (count < 1 || count > SLOTS) fail($sformatf("credit return of %0d", count));
+    passed = 0;
+    while (passed < count) begin
+      if (ring.size() == 0) fail($sformatf("credit return of %0d passes %0d slots beyond the ring tail", count, count - passed));
+      if (!ring[0].released)
+        fail($sformatf("credit return of %0d passes message %0d, whose delivery has not ended", count, ring[0].message));
+      passed += ring[0].slots;
+      last_popped_release = ring[0].released_at;
+      ring_used -= ring[0].slots;
+      void'(ring.pop_front());
+    end
+    if (passed != count) fail($sformatf("credit return of %0d ends inside a message (%0d slots)", count, passed));
+    if (count == SLOTS && ring_used != 0) fail("return of 256 with the ring not empty");
+    credits += count;
+    if (credits > SLOTS) fail($sformatf("parser holds %0d credits", credits));
+  endfunction
+
+  function automatic void check_credit_timing();
+    longint deadline;
+    if (ring.size() == 0 || !ring[0].released) return;
+    deadline = ring[0].released_at;
+    if (last_popped_release > deadline) deadline = last_popped_release;
+    deadline += (ring[0].message < 0) ? RESET_RETURN_CYCLES : CREDIT_RETURN_CYCLES;
+    if (cycle > deadline)
+      fail($sformatf("no credit return for message %0d, delivered at cycle %0d", ring[0].message, ring[0].released_at));
+  endfunction
+
+  function automatic void release_message(int message);
+    foreach (ring[i])
+      if (ring[i].message == message) begin
+        ring[i].released = 1;
+        ring[i].released_at = cycle;
+        return;
+      end
+    fail($sformatf("delivery of message %0d, which holds no slots", message));
+  endfunction
+
+  // epoch start after every reset of the block
+  function automatic void restart_epoch();
+    ring_rec r;
+    command_item c;
+    board.restart();
+    ring.delete();
+    r = new();
+    r.message = -1;
+    r.header = -1;
+    r.slots = SLOTS;
+    r.released = 1;
+    r.released_at = cycle;
+    ring.push_back(r);
+    ring_used = SLOTS;
+    tail_slot = 0;
+    credits = 0;
+    last_popped_release = cycle;
+    delivery_queue.delete();
+    delivery_beat = 0;
+    beat_queue.delete();
+    beat_last_queue.delete();
+    header_busy = 0;
+    payload_busy = 0;
+    if (command_busy && command_current.kind == COMMAND_ITEM_POST && !outstanding.exists(command_current.receive.handle))
+      command_queue.push_front(command_current);
+    command_busy = 0;
+    resume_queue.delete();
+
+    // receives posted before the reset count as returned; the host keeps them, since their messages may be lost
+    receives_kept += outstanding.size() + host_receives.size();
+    host_receives.delete();
+    outstanding.delete();
+    outstanding_order.delete();
+    host_state = HOST_NORMAL;
+    host_consumed = 0;
+    completion_pending = 0;
+    completion_stalled = 0;
+    delivery_stalled = 0;
+  endfunction
+
+  // sampling and driving
+  function automatic bit stall(int percent);
+    return percent > 0 && rng.chance(percent);
+  endfunction
+
+  function automatic void sample_completion();
+    int message;
+    bit flushed;
+    int latency;
+    if (completion_stalled) begin
+      check_protocol++;
+      if (cpl_valid !== 1'b1) fail("cpl_valid dropped without a transfer");
+      if (cpl_data !== completion_last) fail("cpl_data changed while cpl_valid was high and cpl_ready low");
+    end
+    if (cpl_valid === 1'b1 && !completion_pending) begin
+      completion_pending = 1;
+      completions_seen++;
+      if (!board.observe(cpl_data, cycle, message, flushed)) begin
+        board.dump();
+        dump_ring();
+        fail(board.failure);
+      end
+      if (verbose) $display("%0d completion %s (states %0d, searched %0d)", cycle, describe(cpl_data), board.worlds.size(), board.searched);
+      if (cycle == dump_cycle) board.dump();
+      check_completions++;
+      if (board.worlds.size() > most_worlds) most_worlds = board.worlds.size();
+      completion_message = message;
+      completion_flushed = flushed;
+      if (cpl_data[4]) begin
+        if (message < 0) fail($sformatf("payload completion with no message: %s", describe(cpl_data)));
+        delivery_queue.push_back(message);
+        if (messages[message].probe != 0) begin
+          latency = int'(cycle - messages[message].accepted);
+          check_latency++;
+          latency_probes++;
+          if (latency > latency_worst) latency_worst = latency;
+          if (latency_enforced && latency > LATENCY_LIMIT)
+            fail($sformatf("header to completion took %0d cycles without contention", latency));
+          messages[message].probe = 0;
+        end
+      end
+    end
+    if (cpl_valid === 1'b1 && cpl_ready) begin
+      completion_consumed(cpl_data, completion_message, completion_flushed);
+      completion_pending = 0;
+    end
+    completion_stalled = (cpl_valid === 1'b1) && !cpl_ready;
+    completion_last = cpl_data;
+  endfunction
+
+  function automatic void sample_delivery();
+    message_rec m;
+    if (delivery_stalled) begin
+      check_protocol++;
+      if (dlv_valid !== 1'b1) fail("dlv_valid dropped without a transfer");
+      if (dlv_data !== delivery_data_last || dlv_last !== delivery_last_last)
+        fail("dlv_data or dlv_last changed while dlv_valid was high and dlv_ready low");
+    end
+    if (dlv_valid === 1'b1 && dlv_ready) begin
+      if (delivery_queue.size() == 0) fail("delivery beat with no completion ahead of it");
+      m = messages[delivery_queue[0]];
+      check_beats++;
+      if (dlv_data !== m.beats[delivery_beat])
+        fail($sformatf("delivery of message %0d beat %0d: expected %0h, seen %0h", m.id, delivery_beat, m.beats[delivery_beat],
+                       dlv_data));
+      if (dlv_last !== (delivery_beat == m.beats.size() - 1))
+        fail($sformatf("dlv_last %0b on beat %0d of %0d of message %0d", dlv_last, delivery_beat, m.beats.size(), m.id));
+      beats_delivered++;
+      if (payload_window) payload_window_out++;
+      if (dlv_last) begin
+        release_message(m.id);
+        void'(delivery_queue.pop_front());
+        delivery_beat = 0;
+      end else begin
+        delivery_beat++;
+      end
+    end
+    delivery_stalled = (dlv_valid === 1'b1) && !dlv_ready;
+    delivery_data_last = dlv_data;
+    delivery_last_last = dlv_last;
+  endfunction
+
+  function automatic void check_reset_outputs();
+    check_reset++;
+    if (hdr_ready !== 1'b0 || cmd_ready !== 1'b0 || pld_ready !== 1'b0 || crd_valid !== 1'b0 || cpl_valid !== 1'b0 ||
+        dlv_valid !== 1'b0)
+      fail($sformatf("ready or valid output high during reset: hdr %b cmd %b pld %b crd %b cpl %b dlv %b", hdr_ready, cmd_ready,
+                     pld_ready, crd_valid, cpl_valid, dlv_valid));
+  endfunction
+
+  function automatic void check_known();
+    if ($isunknown({hdr_ready, cmd_ready, pld_ready, crd_valid, cpl_valid, dlv_valid}))
+      fail("unknown ready or valid output after reset");
+    if (cpl_valid && $isunknown(cpl_data)) fail("unknown cpl_data while valid");
+    if (dlv_valid && ($isunknown(dlv_data) || $isunknown(dlv_last))) fail("unknown dlv_data while valid");
+    if (crd_valid && $isunknown(crd_count)) fail("unknown crd_count while valid");
+  endfunction
+
+  function automatic void drive_header();
+    parser_item item;
+    int slots;
+    if (header_busy) return;
+    hdr_valid <= 1'b0;
+    if (parser_queue.size() == 0) return;
+    item = parser_queue[0];
+    if (item.gap > 0 && cycle - last_header_cycle < item.gap) return;
+    if (!match_window && stall(header_gap_percent)) return;
+    slots = item_slots(item);
+    if (slots > credits && !item.forced) begin
+      if (item.convertible && credits >= 1) begin
+        convert_to_rendezvous(item);
+        slots = 1;
+      end else begin
+        return;
+      end
+    end
+    void'(parser_queue.pop_front());
+    header_busy = 1;
+    header_item = item;
+    header_slots = slots;
+    header_forced_short = slots > credits;
+    if (!header_forced_short) credits -= slots;
+    hdr_valid <= 1'b1;
+    hdr_data <= item.beat;
+    if (item.with_payload)
+      foreach (item.beats[b]) begin
+        beat_queue.push_back(item.beats[b]);
+        beat_last_queue.push_back(b == item.beats.size() - 1);
+      end
+  endfunction
+
+  function automatic void drive_payload();
+    if (payload_busy) return;
+    pld_valid <= 1'b0;
+    if (beat_queue.size() == 0) return;
+    if (!payload_window && stall(payload_gap_percent)) return;
+    payload_busy = 1;
+    pld_valid <= 1'b1;
+    pld_data <= beat_queue[0];
+    pld_last <= beat_last_queue[0];
+  endfunction
+
+  function automatic void drive_command();
+    command_item c;
+    if (command_busy) return;
+    cmd_valid <= 1'b0;
+    if (!match_window && stall(command_gap_percent)) return;
+    c = next_command();
+    if (c == null) return;
+    if (c.kind == COMMAND_ITEM_POST) c.beat = receive_beat(c.receive);
+    command_busy = 1;
+    command_current = c;
+    cmd_valid <= 1'b1;
+    cmd_data <= c.beat;
+  endfunction
+
+  always @(posedge clk) begin
+    bit operate;
+    bit any_ready;
+    int reserved;
+    cycle++;
+    operate = 1;
+
+    // reset window
+    if (reset_low) begin
+      operate = 0;
+      if (cycle - reset_fall_cycle > RESET_ENTRY_CYCLES) check_reset_outputs();
+      if (first_access_pending) begin
+        first_access_pending = 0;
+        load_first_access();
+      end
+    end else if (awaiting_first_access) begin
+      any_ready = hdr_ready === 1'b1 || cmd_ready === 1'b1 || pld_ready === 1'b1;
+      if (cycle - reset_fall_cycle <= RESET_ENTRY_CYCLES) begin
+        // a short reset may not have reached the block yet
+        operate = 0;
+      end else if (!any_ready) begin
+        operate = 0;
+        check_reset++;
+        if (crd_valid !== 1'b0 || cpl_valid !== 1'b0 || dlv_valid !== 1'b0) fail("valid output while the block is still in reset");
+        if (cycle - reset_rise_cycle > RESET_EXIT_CYCLES + 1) fail("no input ready after reset ended");
+      end else begin
+        awaiting_first_access = 0;
+        check_reset++;
+        if (cycle - reset_rise_cycle > RESET_EXIT_CYCLES + 1)
+          fail($sformatf("first ready %0d cycles after rst_n rose", cycle - reset_rise_cycle));
+        if (first_access_check) begin
+          check_reset++;
+          if (!(hdr_ready === 1'b1 && cmd_ready === 1'b1 && pld_ready === 1'b1 && hdr_valid && cmd_valid && pld_valid))
+            fail($sformatf("first cycle after reset accepts hdr %b cmd %b pld %b", hdr_ready, cmd_ready, pld_ready));
+        end
+      end
+    end
+
+    if (!operate) begin
+      if (!header_busy) hdr_valid <= 1'b0;
+      if (!command_busy) cmd_valid <= 1'b0;
+      if (!payload_busy) pld_valid <= 1'b0;
+      cpl_ready <= 1'b0;
+      dlv_ready <= 1'b0;
+    end else begin
+      check_known();
+
+      // transfers
+      if (hdr_valid && hdr_ready === 1'b1) begin
+        if (verbose) $display("%0d header %0d accepted: %h", cycle, board.log.headers.size(), header_item.beat[127:0]);
+        header_accepted(header_item, header_slots, header_forced_short);
+        header_busy = 0;
+        last_header_cycle = cycle;
+        if (match_window) match_window_transfers++;
+      end
+      if (cmd_valid && cmd_ready === 1'b1) begin
+        if (verbose) $display("%0d command %0d accepted: %h", cycle, board.log.commands.size(), command_current.beat);
+        command_accepted(command_current);
+        command_busy = 0;
+        last_command_cycle = cycle;
+        if (match_window) match_window_transfers++;
+      end
+      if (pld_valid && pld_ready === 1'b1) begin
+        void'(beat_queue.pop_front());
+        void'(beat_last_queue.pop_front());
+        payload_busy = 0;
+        beats_accepted++;
+        last_beat_cycle = cycle;
+        if (payload_window) payload_window_in++;
+      end
+      if (crd_valid === 1'b1) credit_return(int'(crd_count));
+      sample_completion();
+      sample_delivery();
+      check_credit_timing();
+      reserved = (header_busy && !header_forced_short) ? header_slots : 0;
+      if (credits + reserved + ring_used != SLOTS)
+        fail($sformatf("credits %0d plus slots in use %0d is not 256", credits + reserved, ring_used));
+
+      // ring view for the model
+      // until the return after reset the block has every slot free, whatever the parser holds
+      board.credits_now = credits;
+      if (ring.size() != 0)
+        if (ring[0].message < 0) board.credits_now = SLOTS;
+      if (board.credits_now < 4) board.low_credit_cycle = cycle;
+      board.head_message = head_header();
+
+      if (hdr_valid || cmd_valid || pld_valid || cpl_valid === 1'b1 || dlv_valid === 1'b1 || crd_valid === 1'b1) quiet = 0;
+      else quiet++;
+
+      drive_header();
+      drive_payload();
+      drive_command();
+      cpl_ready <= completion_hold ? 1'b0 : !stall(100 - completion_ready_percent);
+      dlv_ready <= delivery_hold ? 1'b0 : !stall(100 - delivery_ready_percent);
+
+      if (match_window) begin
+        match_window_cycles++;
+        if (!header_busy || !command_busy) match_window_starved = 1;
+      end
+      if (payload_window) begin
+        payload_window_cycles++;
+        if (!payload_busy) payload_window_starved = 1;
+      end
+    end
+  end
+
+  // reset of the block alone
+
+  task automatic block_reset(int low_cycles, bit first_access);
+    @(negedge clk);
+    #(period_ns * 0.3);
+    rst_n = 1'b0;
+    reset_low = 1;
+    reset_fall_cycle = cycle;
+    restart_epoch();
+
+    // the neighbours drop the work they had queued for the block
+    parser_queue.delete();
+    command_queue.delete();
+    repeat (low_cycles) @(negedge clk);
+    first_access_pending = first_access;
+    @(negedge clk);
+    #(period_ns * 0.1);
+    rst_n = 1'b1;
+    reset_low = 0;
+    reset_rise_cycle = cycle;
+    ring[0].released_at = cycle;
+    last_popped_release = cycle;
+    awaiting_first_access = 1;
+    first_access_check = first_access;
+    control_age_limit = 14;
+  endtask
+
+  function automatic void load_first_access();
+    parser_item item;
+    command_item c;
+    item = eager_item(16'h00F1, 24'h1, 32'h1, 40, 3);
+    item.beat[109:80] = 30'd600;
+    item.beats.delete();
+    item.beats.push_back({rng.next(), rng.next(), rng.next(), rng.next(), rng.next(), rng.next(), rng.next(), rng.next()});
+    item.with_payload = 1;
+    item.forced = 1;
+    header_busy = 1;
+    header_item = item;
+    header_slots = 0;
+    header_forced_short = 0;
+    hdr_valid <= 1'b1;
+    hdr_data <= item.beat;
+    beat_queue.push_back(item.beats[0]);
+    beat_last_queue.push_back(1'b1);
+    payload_busy = 1;
+    pld_valid <= 1'b1;
+    pld_data <= item.beats[0];
+    pld_last <= 1'b1;
+    c = new();
+    c.kind = COMMAND_ITEM_POST;
+    c.receive = new_receive(16'h00F1, 24'h2, 32'h2, 0, 0);
+    c.beat = receive_beat(c.receive);
+    c.gap = 0;
+    c.not_before = 0;
+    command_busy = 1;
+    command_current = c;
+    cmd_valid <= 1'b1;
+    cmd_data <= c.beat;
+  endfunction
+
+  // waits
+  task automatic wait_cycles(int n);
+    repeat (n) @(negedge clk);
+  endtask
+
+  function automatic bit stimulus_done();
+    return parser_queue.size() == 0 && beat_queue.size() == 0 && command_queue.size() == 0 && resume_queue.size() == 0 &&
+           !header_busy && !payload_busy && !command_busy && host_state == HOST_NORMAL && delivery_queue.size() == 0 &&
+           !completion_pending;
+  endfunction
+
+  task automatic settle(string where);
+    longint start;
+    start = cycle;
+    while (quiet < QUIET_CYCLES) begin
+      @(negedge clk);
+      if (cycle - start > 400000) begin
+        dump_ring();
+        $display("  hdr valid %b ready %b, cmd valid %b ready %b, cpl valid %b ready %b, crd valid %b", hdr_valid, hdr_ready, cmd_valid,
+                 cmd_ready, cpl_valid, cpl_ready, crd_valid);
+        fail($sformatf("never quiet at %s", where));
+      end
+    end
+    if (!board.settle(board.credits_now < 4 && head_header() >= 0)) begin
+      board.dump();
+      fail($sformatf("%s (at %s)", board.failure, where));
+    end
+    if (delivery_queue.size() != 0) fail($sformatf("%0d deliveries owed at %s", delivery_queue.size(), where));
+    if (board.worlds.size() > most_worlds) most_worlds = board.worlds.size();
+  endtask
+
+  task automatic drain(string where, int limit = 200000);
+    longint start;
+    start = cycle;
+    while (!stimulus_done()) begin
+      @(negedge clk);
+      if (cycle - start > limit)
+        fail($sformatf("stimulus stuck at %s: %0d headers, %0d beats, %0d commands queued, host state %0d, %0d deliveries owed", where,
+                       parser_queue.size(), beat_queue.size(), command_queue.size(), host_state, delivery_queue.size()));
+    end
+    settle(where);
+  endtask
+
+  task automatic wait_for(ref int counter, input int target, input string what, input int limit = 100000);
+    longint start;
+    start = cycle;
+    while (counter < target) begin
+      @(negedge clk);
+      if (cycle - start > limit) fail($sformatf("timed out waiting for %s", what));
+    end
+  endtask
+
+  function automatic void set_stalls(int header_gap, int command_gap, int payload_gap, int completion_ready, int delivery_ready);
+    header_gap_percent = header_gap;
+    command_gap_percent = command_gap;
+    payload_gap_percent = payload_gap;
+    completion_ready_percent = completion_ready;
+    delivery_ready_percent = delivery_ready;
+  endfunction
+
+  function automatic parser_item probe(parser_item item);
+    item.probe = 1;
+    return item;
+  endfunction
+
+  function automatic bit [31:0] control_value(bit host_request);
+    return {24'd0, 4'(control_age_limit), 3'd0, host_request};
+  endfunction
+
+  function automatic void write_age_limit(int value);
+    send(config_item(8'd0, {24'd0, 4'(value), 4'd0}));
+    control_age_limit = value;
+  endfunction
+
+  // end of run: take every stored entry back through host mode and check the ring is empty
+  task automatic finish_run();
+    drain("end of stimulus");
+
+    // a header held by a refusal is stored after the accepted resume, so this may take more than one round
+    for (int round = 0; round < 4 && (board.stored_entries() != 0 || board.in_host_mode()); round++) begin
+      send(config_item(8'd0, control_value(1)));
+      if (board.stored_entries() == 0) send(rendezvous_item(16'hFFFE, 24'hFFFFFE, 32'hFFFFFFFE, 0));
+      host_keep_returns = 1;
+      drain("final flush");
+      host_keep_returns = 0;
+    end
+    if (board.stored_entries() != 0) fail("entries still stored at the end");
+    foreach (board.worlds[i])
+      if (board.worlds[i].mode != MODE_NORMAL) fail("block still in host mode at the end");
+    if (ring.size() != 0 || credits != SLOTS) fail($sformatf("ring not empty at the end: %0d credits held", credits));
+    check_credits++;
+  endtask
+
+  function automatic void report();
+    $display("CHECKS completions %0d beats %0d credit returns %0d protocol %0d latency %0d reset %0d host %0d", check_completions,
+             check_beats, check_credits, check_protocol, check_latency, check_reset, check_host);
+    $display("TRAFFIC headers %0d commands %0d payload beats %0d delivered beats %0d credit returns %0d", headers_accepted,
+             commands_accepted, beats_accepted, beats_delivered, credit_returns);
+    $display("STATUS match %0d spilled %0d returned %0d accepted %0d refused %0d error %0d; errors 1-6: %0d %0d %0d %0d %0d %0d",
+             status_seen[0], status_seen[1], status_seen[2], status_seen[3], status_seen[4], status_seen[5], error_seen[1],
+             error_seen[2], error_seen[3], error_seen[4], error_seen[5], error_seen[6]);
+    $display("HOST entries %0d refusals %0d acceptances %0d matched by host %0d; model states at most %0d, widest search %0d",
+             host_mode_entries, refusals, acceptances, host_matched, most_worlds, board.widest);
+    $display("MODEL list entries %0d to %0d, new entry age %0d", board.list_low_known, board.list_high_known,
+             1 - board.age_offset_known);
+  endfunction
+
+  // counters the tests wait on
+  localparam int COUNT_HEADERS = 0;
+  localparam int COUNT_COMMANDS = 1;
+  localparam int COUNT_COMPLETIONS = 2;
+  localparam int COUNT_HOST_ENTRIES = 3;
+  localparam int COUNT_REFUSALS = 4;
+  localparam int COUNT_ACCEPTANCES = 5;
+  localparam int COUNT_BEATS = 6;
+  localparam int COUNT_CREDIT_RETURNS = 7;
+
+  function automatic int counter_value(int which);
+    case (which)
+      COUNT_HEADERS: return headers_accepted;
+      COUNT_COMMANDS: return commands_accepted;
+      COUNT_COMPLETIONS: return completions_seen;
+      COUNT_HOST_ENTRIES: return host_mode_entries;
+      COUNT_REFUSALS: return refusals;
+      COUNT_ACCEPTANCES: return acceptances;
+      COUNT_BEATS: return beats_accepted;
+      default: return credit_returns;
+    endcase
+  endfunction
+
+  task automatic wait_count(int which, int target, string what, int limit = 200000);
+    longint start;
+    start = cycle;
+    while (counter_value(which) < target) begin
+      @(negedge clk);
+      if (cycle - start > limit) begin
+        dump_ring();
+        $display("  headers %0d commands %0d completions %0d; %0d headers and %0d commands queued, header offered %b", headers_accepted,
+                 commands_accepted, completions_seen, parser_queue.size(), command_queue.size(), header_busy);
+        fail($sformatf("timed out waiting for %s", what));
+      end
+    end
+  endtask
+
+  function automatic void expect_at_least(int value, int target, string what);
+    check_host++;
+    if (value < target) fail($sformatf("%s: %0d, expected at least %0d", what, value, target));
+  endfunction
+
+  function automatic int random_length();
+    int pick;
+    pick = rng.range(0, 9);
+    case (pick)
+      0: return rng.range(0, 2);
+      1: return 63 + rng.range(0, 2);
+      2: return 127 + rng.range(0, 2);
+      3: return 510 + rng.range(0, 2);
+      default: return rng.range(0, MAX_EAGER_BYTES);
+    endcase
+  endfunction
+
+  // sustained workload and figures
+  task automatic test_workload();
+    int pairs;
+    int sizes[6];
+    longint start_cycle;
+    real mops;
+    real gbps;
+    sizes = '{192, 256, 320, 384, 448, 512};
+    set_stalls(0, 0, 0, 100, 100);
+
+    // mixed traffic: 64 B messages, rendezvous, wildcards, unexpected first
+    for (int k = 0; k < 96; k++) begin
+      bit [15:0] context_id;
+      bit [31:0] tag;
+      context_id = 16'h0100 + 16'(k);
+      tag = 32'(k);
+      case (k % 6)
+        0: begin
+          void'(post(context_id, 24'd1, tag));
+          send(eager_item(context_id, 24'd1, tag, 64, 0));
+        end
+        1: begin
+          send(eager_item(context_id, 24'd2, tag, 64, rng.range(0, 63)));
+          void'(post(context_id, 24'd2, tag, 0, 0, 40));
+        end
+        2: begin
+          send(rendezvous_item(context_id, 24'd3, tag, 4096 + k));
+          void'(post(context_id, 24'd3, tag));
+        end
+        3: begin
+          void'(post(context_id, 24'd4, 32'd0, 0, 1));
+          send(eager_item(context_id, 24'd4, tag, 64, 0));
+        end
+        4: begin
+          send(rendezvous_item(context_id, 24'd5, tag, 1 << 20));
+          void'(post(context_id, 24'd0, tag, 1, 0));
+        end
+        default: begin
+          send(eager_item(context_id, 24'd6, tag, 64, 0));
+          void'(post(context_id, 24'd0, 32'd0, 1, 1));
+        end
+      endcase
+    end
+    drain("workload mix");
+
+    // match rate: both queues offered every cycle, rendezvous and 64 B messages
+    pairs = 1400;
+    for (int k = 0; k < pairs; k++) begin
+      bit [15:0] context_id;
+      bit [23:0] source;
+      bit [31:0] tag;
+      context_id = 16'h0200;
+      source = 24'(k % 7);
+      tag = tag_in_bin(context_id, source, k % 256, (k / 256) % 4);
+      void'(post(context_id, source, tag));
+      if (k % 2 == 0) send(rendezvous_item(context_id, source, tag, 256));
+      else send(eager_item(context_id, source, tag, 64, 0));
+    end
+    wait_count(COUNT_COMMANDS, commands_accepted + 150, "match window start");
+    match_window_cycles = 0;
+    match_window_transfers = 0;
+    match_window_starved = 0;
+    match_window = 1;
+    while (parser_queue.size() > 100 && command_queue.size() > 100) @(negedge clk);
+    match_window = 0;
+    drain("match window");
+    mops = match_window_transfers * 1000.0 / (match_window_cycles * period_ns);
+    $display("match window: %0d transfers in %0d cycles%s", match_window_transfers, match_window_cycles,
+             match_window_starved ? " (a queue ran empty)" : "");
+
+    // payload rate: eager 192 B to 512 B, offset 0, source offering every cycle
+    pairs = 700;
+    for (int k = 0; k < pairs; k++) begin
+      bit [15:0] context_id;
+      bit [23:0] source;
+      bit [31:0] tag;
+      context_id = 16'h0300;
+      source = 24'(k % 5);
+      tag = tag_in_bin(context_id, source, k % 256, (k / 256) % 4);
+      void'(post(context_id, source, tag));
+    end
+    wait_count(COUNT_COMMANDS, commands_accepted + 200, "receives ahead of the payload window");
+    for (int k = 0; k < pairs; k++) begin
+      bit [15:0] context_id;
+      bit [23:0] source;
+      bit [31:0] tag;
+      context_id = 16'h0300;
+      source = 24'(k % 5);
+      tag = tag_in_bin(context_id, source, k % 256, (k / 256) % 4);
+      send(eager_item(context_id, source, tag, sizes[rng.range(0, 5)], 0));
+    end
+    wait_count(COUNT_BEATS, beats_accepted + 300, "payload window start");
+    payload_window_cycles = 0;
+    payload_window_in = 0;
+    payload_window_out = 0;
+    payload_window_starved = 0;
+    payload_window = 1;
+    start_cycle = cycle;
+    while (parser_queue.size() > 60 && cycle - start_cycle < 2000) @(negedge clk);
+    payload_window = 0;
+    drain("payload window");
+    gbps = ((payload_window_in < payload_window_out) ? payload_window_in : payload_window_out) * 512.0 /
+           (payload_window_cycles * period_ns);
+    $display("payload window: %0d beats in, %0d out in %0d cycles%s", payload_window_in, payload_window_out,
+             payload_window_cycles, payload_window_starved ? " (the source ran empty)" : "");
+
+    // header latency on an idle block
+    for (int k = 0; k < 8; k++) begin
+      bit [15:0] context_id;
+      context_id = 16'h0400;
+      void'(post(context_id, 24'(k), 32'(k)));
+      drain("latency receive");
+      wait_cycles(20);
+      if (k % 3 == 0) send(probe(rendezvous_item(context_id, 24'(k), 32'(k), 0)));
+      else if (k % 3 == 1) send(probe(eager_item(context_id, 24'(k), 32'(k), 64, 0)));
+      else send(probe(eager_item(context_id, 24'(k), 32'(k), 512, 5)));
+      drain("latency probe");
+    end
+    expect_at_least(latency_probes, 8, "latency probes measured");
+
+    $display("FIGURE match_mops %0.1f", mops);
+    $display("FIGURE payload_gbps %0.1f", gbps);
+    $display("FIGURE header_latency_cycles %0d", latency_worst);
+  endtask
+
+  // MPI order on one key, one bin and the list
+  task automatic test_ordering();
+    bit [15:0] context_id;
+    bit [31:0] tags[8];
+    int bin;
+    set_stalls(0, 0, 0, 100, 100);
+    latency_enforced = 1;
+
+    // one key, receives first then messages first
+    context_id = 16'h0500;
+    for (int i = 0; i < 3; i++) void'(post(context_id, 24'd1, 32'd7));
+    drain("posted on one key");
+    for (int i = 0; i < 3; i++) send(eager_item(context_id, 24'd1, 32'd7, 100 + i, i));
+    drain("matched on one key");
+    for (int i = 0; i < 3; i++) send(rendezvous_item(context_id, 24'd1, 32'd8, i));
+    drain("stored on one key");
+    for (int i = 0; i < 3; i++) void'(post(context_id, 24'd1, 32'd8));
+    drain("received on one key");
+    for (int i = 0; i < 4; i++) begin
+      send(eager_item(context_id, 24'd2, 32'd9, 64 * i, 0));
+      void'(post(context_id, 24'd2, 32'd9));
+    end
+    drain("interleaved on one key");
+
+    // one bin: two ways and the list, receives and messages in mixed order
+    bin = 17;
+    context_id = 16'h0510;
+    for (int i = 0; i < 6; i++) tags[i] = tag_in_bin(context_id, 24'd3, bin, i);
+    for (int i = 0; i < 6; i++) void'(post(context_id, 24'd3, tags[i]));
+    drain("six receives in one bin");
+    send(eager_item(context_id, 24'd3, tags[4], 10, 0));
+    send(eager_item(context_id, 24'd3, tags[0], 20, 0));
+    send(eager_item(context_id, 24'd3, tags[5], 30, 0));
+    send(eager_item(context_id, 24'd3, tags[2], 40, 0));
+    send(eager_item(context_id, 24'd3, tags[1], 50, 0));
+    send(eager_item(context_id, 24'd3, tags[3], 60, 0));
+    drain("six messages in one bin");
+    for (int i = 0; i < 6; i++) send(rendezvous_item(context_id, 24'd3, tags[i], i));
+    drain("six stored messages in one bin");
+    void'(post(context_id, 24'd3, tags[3]));
+    void'(post(context_id, 24'd3, tags[0]));
+    void'(post(context_id, 24'd3, 32'd0, 0, 1));
+    void'(post(context_id, 24'd3, tags[5]));
+    void'(post(context_id, 24'd3, tags[1]));
+    void'(post(context_id, 24'd3, tags[2]));
+    drain("six receives for stored messages in one bin");
+
+    // same key twice in the list, then back-to-back headers
+    context_id = 16'h0520;
+    for (int i = 0; i < 3; i++) tags[i] = tag_in_bin(context_id, 24'd4, 99, i);
+    void'(post(context_id, 24'd4, tags[0]));
+    void'(post(context_id, 24'd4, tags[1]));
+    for (int i = 0; i < 3; i++) void'(post(context_id, 24'd4, tags[2]));
+    drain("same key in the list");
+    send(rendezvous_item(context_id, 24'd4, tags[2], 1));
+    for (int i = 0; i < 2; i++) begin
+      parser_item item;
+      item = rendezvous_item(context_id, 24'd4, tags[2], 2 + i);
+      item.gap = 2;
+      send(item);
+    end
+    drain("back to back on the list");
+    void'(post(context_id, 24'd4, tags[1]));
+    void'(post(context_id, 24'd4, tags[0]));
+    send(rendezvous_item(context_id, 24'd4, tags[0], 9));
+    send(rendezvous_item(context_id, 24'd4, tags[1], 9));
+    drain("ways after the list");
+
+    // back-to-back operations on one bin from both streams
+    context_id = 16'h0530;
+    for (int i = 0; i < 8; i++) tags[i] = tag_in_bin(context_id, 24'd5, 200, i);
+    for (int round = 0; round < 4; round++) begin
+      for (int i = 0; i < 8; i++) begin
+        parser_item item;
+        item = (i % 2 == 0) ? rendezvous_item(context_id, 24'd5, tags[(i + round) % 8], i) :
+                              eager_item(context_id, 24'd5, tags[(i + round) % 8], 64, 0);
+        item.gap = 2;
+        send(item);
+        void'(post(context_id, 24'd5, tags[(i * 3 + round) % 8], 0, 0, 2));
+      end
+      drain("back to back on one bin");
+    end
+
+    // review finding 1: W1 and W2 both match H1 and H2, issued two cycles apart
+    context_id = 16'h0540;
+    void'(post(context_id, 24'd6, 32'd0, 0, 1));
+    void'(post(context_id, 24'd6, 32'd0, 0, 1));
+    drain("two wildcard receives");
+    begin
+      parser_item first;
+      parser_item second;
+      first = rendezvous_item(context_id, 24'd6, 32'd1, 1);
+      second = rendezvous_item(context_id, 24'd6, 32'd2, 2);
+      second.gap = 2;
+      send(first);
+      send(second);
+    end
+    drain("finding 1 headers");
+
+    // the same with two same-key receives pushed into the list
+    context_id = 16'h0550;
+    for (int i = 0; i < 2; i++) tags[i] = tag_in_bin(context_id, 24'd7, 77, i);
+    void'(post(context_id, 24'd7, tags[0]));
+    void'(post(context_id, 24'd7, tags[0]));
+    void'(post(context_id, 24'd7, tags[1]));
+    void'(post(context_id, 24'd7, tags[1]));
+    drain("same-key receives in the list");
+    begin
+      parser_item second;
+      send(rendezvous_item(context_id, 24'd7, tags[1], 1));
+      second = rendezvous_item(context_id, 24'd7, tags[1], 2);
+      second.gap = 2;
+      send(second);
+    end
+    drain("finding 1 on one key");
+    void'(post(context_id, 24'd7, tags[0], 0, 0));
+    send(rendezvous_item(context_id, 24'd7, tags[0], 3));
+    send(rendezvous_item(context_id, 24'd7, tags[0], 4));
+    drain("ways drained");
+
+    // header to completion latency on an idle block
+    for (int k = 0; k < 6; k++) begin
+      void'(post(16'h0560, 24'(k), 32'(k)));
+      drain("latency receive");
+      wait_cycles(10);
+      send(probe((k % 2 == 0) ? rendezvous_item(16'h0560, 24'(k), 32'(k), 0) : eager_item(16'h0560, 24'(k), 32'(k), 128, 7)));
+      drain("latency probe");
+    end
+    expect_at_least(check_latency, 6, "latency probes");
+  endtask
+
+  // wildcard receives and the sweep
+  task automatic test_wildcard();
+    bit [15:0] context_id;
+    bit [31:0] tag_low;
+    bit [31:0] tag_high;
+    set_stalls(0, 0, 0, 100, 100);
+
+    // any source, any tag, both against stored messages
+    context_id = 16'h0600;
+    send(eager_item(context_id, 24'd1, 32'd1, 70, 0));
+    send(eager_item(context_id, 24'd2, 32'd1, 80, 9));
+    send(eager_item(context_id, 24'd1, 32'd2, 90, 60));
+    send(rendezvous_item(context_id, 24'd3, 32'd3, 5));
+    drain("stored for wildcards");
+    void'(post(context_id, 24'd0, 32'd1, 1, 0));
+    void'(post(context_id, 24'd1, 32'd0, 0, 1));
+    void'(post(context_id, 24'd0, 32'd0, 1, 1));
+    void'(post(context_id, 24'd0, 32'd0, 1, 1));
+    drain("wildcards against stored messages");
+
+    // wildcards posted first, then messages
+    void'(post(context_id, 24'd0, 32'd4, 1, 0));
+    void'(post(context_id, 24'd5, 32'd0, 0, 1));
+    void'(post(context_id, 24'd0, 32'd0, 1, 1));
+    drain("wildcards posted");
+    send(rendezvous_item(context_id, 24'd5, 32'd4, 1));
+    send(rendezvous_item(context_id, 24'd5, 32'd4, 2));
+    send(rendezvous_item(context_id, 24'd9, 32'd9, 3));
+    drain("messages for posted wildcards");
+
+    // many stored bins so that the sweep is long
+    context_id = 16'h0610;
+    for (int b = 0; b < 200; b++) send(rendezvous_item(context_id, 24'd9, tag_in_bin(context_id, 24'd9, b, 0), b));
+    drain("bins filled");
+
+    // headers arriving during the sweep
+    void'(post(context_id, 24'd5, 32'd0, 0, 1));
+    for (int i = 0; i < 6; i++) begin
+      parser_item item;
+      item = rendezvous_item(context_id, (i % 2 == 0) ? 24'd5 : 24'd8, 32'(1000 + i), i);
+      item.gap = 3;
+      send(item);
+    end
+    drain("headers during a sweep");
+
+    // an insert just ahead of the wildcard, same cycle and one cycle ahead
+    for (int lead = 0; lead < 3; lead++) begin
+      send(rendezvous_item(context_id, 24'd6, 32'(2000 + lead), lead));
+      if (lead > 0) wait_cycles(lead);
+      void'(post(context_id, 24'd6, 32'd0, 0, 1));
+      drain("insert ahead of a wildcard");
+    end
+
+    // a late candidate older than a message found by the sweep
+    for (int arrangement = 0; arrangement < 4; arrangement++) begin
+      int first_bin;
+      int second_bin;
+      first_bin = (arrangement % 2 == 0) ? 2 : 250;
+      second_bin = (arrangement % 2 == 0) ? 250 : 2;
+      tag_low = tag_in_bin(context_id, 24'd5, first_bin, 1 + arrangement);
+      tag_high = tag_in_bin(context_id, 24'd5, second_bin, 1 + arrangement);
+      void'(post(context_id, 24'd5, 32'd0, 0, 1));
+      wait_count(COUNT_COMMANDS, commands_accepted + 1, "wildcard accepted");
+      wait_cycles(4 + 4 * (arrangement / 2));
+      send(rendezvous_item(context_id, 24'd5, tag_low, 11));
+      wait_cycles(6);
+      send(rendezvous_item(context_id, 24'd5, tag_high, 12));
+      drain("late candidate");
+    end
+
+    // the stored bins are taken by one receive each
+    for (int b = 0; b < 200; b++) void'(post(context_id, 24'd9, tag_in_bin(context_id, 24'd9, b, 0)));
+    drain("bins received");
+  endtask
+
+  // host mode by a full bin and list, flush, refused then accepted resume
+  task automatic test_host_list();
+    bit [15:0] context_id;
+    int bin;
+    int entries_before;
+    set_stalls(0, 0, 0, 100, 100);
+
+    context_id = 16'h0700;
+    for (int i = 0; i < 6; i++) send(eager_item(context_id, 24'd1, 32'(i), 50 * i + 13, 7 * i));
+    for (int i = 0; i < 4; i++) void'(post(context_id, 24'd2, 32'(i)));
+    void'(post(context_id, 24'd0, 32'd99, 1, 0));
+    void'(post(context_id, 24'd3, 32'd0, 0, 1));
+    drain("stored ahead of host mode");
+
+    // fill one PRQ bin and the list, whatever its size, so that a receive finds no room
+    bin = 45;
+    host_keep_returns = 1;
+    for (int i = 0; i < 2 + LIST_MOST + 1; i++) void'(post(context_id, 24'd4, tag_in_bin(context_id, 24'd4, bin, i), 0, 0, 3));
+    for (int i = 0; i < 10; i++) begin
+      parser_item item;
+      item = rendezvous_item(16'h0710, 24'd1, 32'(i), i);
+      item.gap = 4;
+      send(item);
+    end
+    host_think_cycles = 80;
+    wait_count(COUNT_REFUSALS, 1, "refused resume");
+    for (int i = 0; i < 4; i++) send(rendezvous_item(context_id, 24'd4, tag_in_bin(context_id, 24'd4, bin, i), 100 + i));
+    wait_count(COUNT_ACCEPTANCES, 1, "accepted resume");
+    host_think_cycles = 0;
+    command_queue.delete();
+    drain("after the first resume");
+    host_keep_returns = 0;
+    expect_at_least(host_mode_entries, 1, "host mode entries");
+    expect_at_least(status_seen[STATUS_SPILLED], 6, "spilled completions");
+    expect_at_least(status_seen[STATUS_RETURNED], 10, "returned completions");
+
+    // matching goes on
+    for (int i = 0; i < 4; i++) begin
+      void'(post(16'h0720, 24'd1, 32'(i)));
+      send(eager_item(16'h0720, 24'd1, 32'(i), 200, 3));
+    end
+    drain("matching after resume");
+
+    // the same through the UMQ: messages fill one bin and the list
+    context_id = 16'h0730;
+    bin = 180;
+    entries_before = host_mode_entries;
+    for (int i = 0; i < 2 + LIST_MOST + 1; i++) send(rendezvous_item(context_id, 24'd5, tag_in_bin(context_id, 24'd5, bin, i), i));
+    for (int i = 0; i < 4; i++) void'(post(16'h0731, 24'd5, 32'(i), 0, 0, 6));
+    drain("UMQ bin and list full");
+    expect_at_least(host_mode_entries, entries_before + 1, "host mode by a full UMQ bin");
+    for (int i = 0; i < 4; i++) send(rendezvous_item(16'h0731, 24'd5, 32'(i), i));
+    drain("matching after the second resume");
+  endtask
+
+  // host mode by the ring
+  task automatic test_host_ring();
+    bit [15:0] context_id;
+    int entries_before;
+    set_stalls(0, 0, 0, 100, 100);
+
+    // a never-received message at the head, later messages matched
+    context_id = 16'h0800;
+    send(eager_item(context_id, 24'd1, 32'hDEAD, 64, 0));
+    for (int k = 0; k < 420; k++) begin
+      bit [31:0] tag;
+      tag = tag_in_bin(context_id, 24'd2, k % 256, k / 256);
+      void'(post(context_id, 24'd2, tag));
+      send(eager_item(context_id, 24'd2, tag, (k % 4 == 3) ? 512 : 64 + 32 * (k % 3), k % 64));
+      if (k % 16 == 15) wait_count(COUNT_HEADERS, headers_accepted + 8, "ring traffic", 20000);
+    end
+    drain("pinned ring head");
+    expect_at_least(host_mode_entries, 1, "host mode by a pinned ring head");
+
+    // 63 unmatched 512 B messages, one single-slot message, and a 512 B message waiting
+    context_id = 16'h0810;
+    entries_before = host_mode_entries;
+    for (int k = 0; k < 63; k++) send(eager_item(context_id, 24'd3, tag_in_bin(context_id, 24'd3, k * 4, 0), 512, 0));
+    send(eager_item(context_id, 24'd3, tag_in_bin(context_id, 24'd3, 253, 0), 64, 0));
+    send(eager_item(context_id, 24'd3, tag_in_bin(context_id, 24'd3, 254, 0), 512, 0));
+    drain("ring short of four slots");
+    expect_at_least(host_mode_entries, entries_before + 1, "host mode with three free slots");
+    for (int k = 0; k < 4; k++) begin
+      void'(post(16'h0811, 24'd1, 32'(k)));
+      send(eager_item(16'h0811, 24'd1, 32'(k), 300, 1));
+    end
+    drain("matching after the ring drained");
+  endtask
+
+  // host mode by the stamp threshold
+  // each batch of receives ends with a reserved-opcode command: its error completion shows that every receive of the batch
+  // is stored before the batch's headers go out, so the old entry's age is exact
+  task automatic age_run(bit [15:0] context_id, int stores, int batch, string label);
+    int done;
+    int count;
+    int fences;
+    int completions;
+    int entries_before;
+    longint start;
+    bit [31:0] tag;
+    entries_before = host_mode_entries;
+    void'(post(context_id, 24'd1, 32'hA5A5));
+    drain("old entry");
+    done = 0;
+    start = cycle;
+    while (host_mode_entries == entries_before && done < stores) begin
+      count = (stores - done < batch) ? stores - done : batch;
+      for (int i = 0; i < count; i++) begin
+        tag = tag_in_bin(context_id + 1, 24'((done + i) % 3), (done + i) % 256, ((done + i) / 256) % 2);
+        void'(post(context_id + 1, 24'((done + i) % 3), tag));
+      end
+      fences = error_seen[4];
+      raw_command(command_beat(2, 0, 0, context_id, 24'd0, 32'd0, 32'(done)));
+      while (error_seen[4] == fences && host_mode_entries == entries_before) @(negedge clk);
+      completions = completions_seen;
+      for (int i = 0; i < count; i++) begin
+        tag = tag_in_bin(context_id + 1, 24'((done + i) % 3), (done + i) % 256, ((done + i) / 256) % 2);
+        send(rendezvous_item(context_id + 1, 24'((done + i) % 3), tag, done + i));
+      end
+      while (completions_seen < completions + count && host_mode_entries == entries_before) @(negedge clk);
+      done += count;
+      if (cycle - start > 400000) fail($sformatf("%s: %0d stores after %0d cycles", label, done, cycle - start));
+    end
+
+    // receives not yet sent are dropped and returned ones kept, so the next run starts from an empty block
+    command_queue.delete();
+    host_keep_returns = 1;
+    drain(label, 400000);
+    host_keep_returns = 0;
+    expect_at_least(host_mode_entries, entries_before + 1, label);
+  endtask
+
+  task automatic test_host_age();
+    set_stalls(0, 0, 0, 100, 100);
+    age_run(16'h0900, 17000, 32, "age limit 14");
+    write_age_limit(5);
+    age_run(16'h0910, 100, 8, "age limit 5");
+    write_age_limit(2);
+    age_run(16'h0920, 100, 4, "age limit 2, acting as 4");
+    write_age_limit(14);
+    for (int i = 0; i < 4; i++) begin
+      void'(post(16'h0930, 24'd1, 32'(i)));
+      send(rendezvous_item(16'h0930, 24'd1, 32'(i), i));
+    end
+    drain("matching after the age runs");
+  endtask
+
+  // traffic for the reset and random runs: pairs on random keys, a few of them left without a partner
+  function automatic void random_traffic(int pairs, bit [15:0] context_base, int wildcard_percent, int rendezvous_percent,
+                                         int orphan_percent = 4);
+    for (int k = 0; k < pairs; k++) begin
+      bit [15:0] context_id;
+      bit [23:0] source;
+      bit [31:0] tag;
+      parser_item item;
+      int wild;
+      int orphan;
+      context_id = context_base + 16'(rng.range(0, 1));
+      source = 24'(rng.range(0, 7));
+      tag = 32'(rng.range(0, 63));
+      orphan = rng.chance(orphan_percent) ? rng.range(1, 2) : 0;
+      if (orphan != 1) begin
+        item = rng.chance(rendezvous_percent) ? rendezvous_item(context_id, source, tag, rng.range(0, 1 << 30)) :
+                                                eager_item(context_id, source, tag, random_length(), rng.range(0, 63));
+        item.convertible = 1;
+        item.gap = rng.chance(20) ? rng.range(1, 12) : 0;
+        send(item);
+      end
+      if (orphan != 2) begin
+        wild = rng.chance(wildcard_percent) ? rng.range(1, 3) : 0;
+        void'(post(context_id, source, tag, wild[0], wild[1], rng.chance(20) ? rng.range(1, 12) : 0));
+      end
+    end
+  endfunction
+
+  task automatic test_reset();
+    set_stalls(10, 10, 10, 90, 90);
+    random_traffic(150, 16'h0A00, 10, 30);
+    wait_count(COUNT_COMPLETIONS, completions_seen + 60, "traffic before reset");
+    block_reset(12, 1);
+    wait_count(COUNT_CREDIT_RETURNS, credit_returns + 1, "credits after reset");
+    random_traffic(100, 16'h0A10, 10, 30);
+    drain("after a mid-traffic reset");
+    expect_at_least(error_seen[2], 1, "first-cycle header rejected for its length");
+
+    // reset during host mode
+    random_traffic(50, 16'h0A20, 0, 50);
+    send(config_item(8'd0, control_value(1)));
+    random_traffic(30, 16'h0A20, 0, 50);
+    wait_count(COUNT_HOST_ENTRIES, host_mode_entries + 1, "host mode before reset");
+    wait_cycles(rng.range(1, 20));
+    block_reset(5, 1);
+    random_traffic(50, 16'h0A30, 10, 30);
+    drain("after a reset in host mode");
+
+    // reset for one cycle
+    random_traffic(100, 16'h0A40, 10, 30);
+    wait_count(COUNT_COMPLETIONS, completions_seen + 30, "traffic before a short reset");
+    block_reset(0, 0);
+    random_traffic(100, 16'h0A50, 10, 30);
+    drain("after a one-cycle reset");
+    expect_at_least(check_reset, 20, "reset checks");
+  endtask
+
+  task automatic test_backpressure();
+    set_stalls(0, 0, 0, 100, 100);
+    for (int k = 0; k < 240; k++)
+      void'(post(16'h0B00, 24'(k % 3), tag_in_bin(16'h0B00, 24'(k % 3), k % 256, 0)));
+    drain("receives for backpressure");
+
+    completion_hold = 1;
+    for (int k = 0; k < 120; k++)
+      send(eager_item(16'h0B00, 24'(k % 3), tag_in_bin(16'h0B00, 24'(k % 3), k % 256, 0), random_length(), rng.range(0, 63)));
+    wait_cycles(3000);
+    completion_hold = 0;
+    delivery_hold = 1;
+    for (int k = 120; k < 240; k++)
+      send(eager_item(16'h0B00, 24'(k % 3), tag_in_bin(16'h0B00, 24'(k % 3), k % 256, 0), random_length(), rng.range(0, 63)));
+    wait_cycles(3000);
+    delivery_hold = 0;
+    drain("solid stalls");
+
+    set_stalls(0, 0, 0, 10, 10);
+    for (int k = 0; k < 200; k++) begin
+      void'(post(16'h0B10, 24'(k % 5), 32'(k)));
+      send(eager_item(16'h0B10, 24'(k % 5), 32'(k), random_length(), rng.range(0, 63)));
+    end
+    wait_cycles(3000);
+    set_stalls(0, 0, 0, 50, 3);
+    wait_cycles(3000);
+    set_stalls(0, 0, 0, 100, 100);
+    drain("random stalls");
+  endtask
+
+  task automatic test_config();
+    set_stalls(0, 0, 0, 100, 100);
+
+    // host_request among matches takes effect in header order
+    for (int i = 0; i < 4; i++) void'(post(16'h0C00, 24'd1, 32'(i)));
+    drain("receives for config");
+    send(eager_item(16'h0C00, 24'd1, 32'd0, 100, 0));
+    send(rendezvous_item(16'h0C00, 24'd1, 32'd1, 1));
+    send(config_item(8'd0, control_value(1)));
+    send(rendezvous_item(16'h0C00, 24'd1, 32'd2, 2));
+    send(eager_item(16'h0C00, 24'd1, 32'd3, 300, 30));
+    drain("host_request among matches");
+    expect_at_least(host_mode_entries, 1, "host mode by host_request");
+
+    // age_limit among matches: an old receive and later stores
+    void'(post(16'h0C10, 24'd1, 32'hFFFF));
+    drain("old receive");
+    for (int i = 0; i < 20; i++) void'(post(16'h0C11, 24'd1, tag_in_bin(16'h0C11, 24'd1, i, 0)));
+    drain("twenty stores");
+    for (int i = 0; i < 3; i++) send(rendezvous_item(16'h0C11, 24'd1, tag_in_bin(16'h0C11, 24'd1, i, 0), i));
+    write_age_limit(4);
+    for (int i = 3; i < 20; i++) send(rendezvous_item(16'h0C11, 24'd1, tag_in_bin(16'h0C11, 24'd1, i, 0), i));
+    drain("age_limit lowered below a live age");
+    expect_at_least(host_mode_entries, 2, "host mode by a lowered age_limit");
+    write_age_limit(14);
+
+    // reserved kind and bad addresses among matches
+    void'(post(16'h0C20, 24'd1, 32'd1));
+    void'(post(16'h0C20, 24'd1, 32'd2));
+    drain("receives for bad headers");
+    send(rendezvous_item(16'h0C20, 24'd1, 32'd1, 1));
+    send(raw_item(header_beat(3, 0, 16'h0C20, 24'd1, 32'd2, 0, '0)));
+    send(config_item(8'd1, 32'hFFFF_FFF1));
+    send(config_item(8'd255, 32'h1));
+    send(rendezvous_item(16'h0C20, 24'd1, 32'd2, 2));
+    drain("bad headers among matches");
+    expect_at_least(error_seen[3], 1, "reserved kind errors");
+    expect_at_least(error_seen[5], 2, "config address errors");
+  endtask
+
+  task automatic test_errors();
+    set_stalls(0, 0, 0, 100, 100);
+
+    // code 1: the head message is matched with its delivery held, and unmatched messages fill the rest of the ring
+    void'(post(16'h0D00, 24'd9, 32'd9));
+    drain("receive for the head message");
+    delivery_hold = 1;
+    send(eager_item(16'h0D00, 24'd9, 32'd9, 100, 0));
+    for (int k = 0; k < 63; k++) send(eager_item(16'h0D00, 24'd1, tag_in_bin(16'h0D00, 24'd1, k * 4, 0), 512, 0));
+    wait_count(COUNT_HEADERS, headers_accepted + 64, "ring filled");
+    wait_cycles(100);
+    // three slots are free here
+    begin
+      parser_item item;
+      item = eager_item(16'h0D01, 24'd1, 32'd1, 512, 0);
+      item.forced = 1;
+      send(item);
+      send(rendezvous_item(16'h0D01, 24'd1, 32'd2, 2));
+      item = eager_item(16'h0D01, 24'd1, 32'd3, 384, 9);
+      item.forced = 1;
+      send(item);
+      send(rendezvous_item(16'h0D01, 24'd1, 32'd4, 4));
+      send(rendezvous_item(16'h0D01, 24'd1, 32'd5, 5));
+      item = rendezvous_item(16'h0D01, 24'd1, 32'd6, 6);
+      item.forced = 1;
+      send(item);
+      item = eager_item(16'h0D01, 24'd1, 32'd7, 0, 0);
+      item.forced = 1;
+      send(item);
+    end
+    wait_count(COUNT_HEADERS, headers_accepted + 7, "headers without slots");
+    wait_cycles(100);
+    delivery_hold = 0;
+    drain("ring released");
+    expect_at_least(error_seen[1], 4, "no-slot errors");
+    for (int k = 0; k < 63; k++) void'(post(16'h0D00, 24'd1, tag_in_bin(16'h0D00, 24'd1, k * 4, 0)));
+    for (int i = 1; i <= 7; i++) void'(post(16'h0D01, 24'd1, 32'(i)));
+    drain("stored messages received");
+
+    // code 2: eager lengths above 512, payload discarded
+    send(eager_item(16'h0D02, 24'd1, 32'd1, 513, 0));
+    send(eager_item(16'h0D02, 24'd1, 32'd2, 1000, 33));
+    send(eager_item(16'h0D02, 24'd1, 32'd3, 200, 5));
+    void'(post(16'h0D02, 24'd1, 32'd3));
+    drain("lengths above 512");
+    expect_at_least(error_seen[2], 2, "length errors");
+
+    // codes 3 to 6
+    send(raw_item(header_beat(3, 5, 16'h0D03, 24'd1, 32'd1, 64, '1)));
+    raw_command(command_beat(2, 0, 1, 16'h0D03, 24'd7, 32'd8, 32'hCAFE));
+    raw_command(command_beat(3, 1, 0, 16'h0D03, 24'd9, 32'd10, 32'hBEEF));
+    send(config_item(8'd3, 32'h0));
+    raw_command(command_beat(1, 0, 0, 16'h0D03, 24'd0, 32'd0, 32'd77));
+    drain("codes 3 to 6");
+    expect_at_least(error_seen[3], 1, "reserved kind errors");
+    expect_at_least(error_seen[4], 2, "reserved opcode errors");
+    expect_at_least(error_seen[5], 1, "config address errors");
+    expect_at_least(error_seen[6], 1, "resume outside host mode errors");
+
+    // zero-length eager messages
+    for (int i = 0; i < 3; i++) begin
+      void'(post(16'h0D04, 24'd1, 32'(i)));
+      send(eager_item(16'h0D04, 24'd1, 32'(i), 0, 17 * i));
+    end
+    send(eager_item(16'h0D04, 24'd2, 32'd9, 0, 63));
+    void'(post(16'h0D04, 24'd2, 32'd9));
+    drain("zero-length messages");
+  endtask
+
+  task automatic test_random();
+    set_stalls(15, 15, 15, 80, 80);
+    for (int round = 0; round < 6; round++) begin
+      random_traffic(250, 16'h0E00 + 16'(round * 16), 12, 25);
+      if (rng.chance(40)) begin
+        int at;
+        at = rng.range(0, parser_queue.size());
+        parser_queue.insert(at, config_item(8'd0, control_value(1)));
+      end
+      if (rng.chance(30)) begin
+        write_age_limit(rng.range(9, 12));
+      end
+      case (round % 3)
+        0: set_stalls(15, 15, 15, 80, 80);
+        1: set_stalls(30, 5, 5, 40, 60);
+        default: set_stalls(5, 30, 30, 95, 20);
+      endcase
+      while (parser_queue.size() + command_queue.size() > 200) @(negedge clk);
+    end
+    drain("random traffic", 600000);
+    write_age_limit(14);
+  endtask
+
+  function automatic void init_state();
+    header_busy = 0;
+    payload_busy = 0;
+    command_busy = 0;
+    last_header_cycle = 0;
+    last_command_cycle = 0;
+    completion_hold = 0;
+    delivery_hold = 0;
+    host_consumed = 0;
+    host_mode_entries = 0;
+    refusals = 0;
+    acceptances = 0;
+    host_matched = 0;
+    completion_pending = 0;
+    completion_stalled = 0;
+    completion_last = '0;
+    delivery_stalled = 0;
+    delivery_data_last = '0;
+    delivery_last_last = 0;
+    quiet = 0;
+    awaiting_first_access = 0;
+    first_access_check = 0;
+    first_access_pending = 0;
+    headers_accepted = 0;
+    commands_accepted = 0;
+    beats_accepted = 0;
+    beats_delivered = 0;
+    completions_seen = 0;
+    for (int i = 0; i < 8; i++) begin
+      status_seen[i] = 0;
+      error_seen[i] = 0;
+    end
+    check_completions = 0;
+    check_beats = 0;
+    check_credits = 0;
+    check_protocol = 0;
+    check_latency = 0;
+    check_reset = 0;
+    check_host = 0;
+    latency_worst = 0;
+    latency_probes = 0;
+    latency_enforced = 0;
+    credit_returns = 0;
+    most_worlds = 0;
+    match_window = 0;
+    match_window_cycles = 0;
+    match_window_transfers = 0;
+    match_window_starved = 0;
+    payload_window = 0;
+    payload_window_cycles = 0;
+    payload_window_in = 0;
+    payload_window_out = 0;
+    payload_window_starved = 0;
+    completion_flushed = 0;
+    completion_message = -1;
+    host_keep_returns = 0;
+    host_think_cycles = 0;
+    delivery_beat = 0;
+    receives_kept = 0;
+  endfunction
+
+  // watchdog, one per run
+  initial begin
+    int limit;
+    if (!$value$plusargs("watchdog_cycles=%d", limit)) limit = 2000000;
+    #(limit * 1.0 * 1.06667);
+    fail("watchdog");
+  end
+
+  initial begin
+    string name;
+    longint unsigned seed_value;
+    if (!$value$plusargs("test=%s", test_name)) test_name = "workload";
+    if (!$value$plusargs("seed=%d", seed)) seed = 1;
+    verbose = $test$plusargs("verbose");
+    if (!$value$plusargs("dump=%d", dump_cycle)) dump_cycle = -1;
+    seed_value = longint'(seed);
+    foreach (test_name[i]) seed_value = seed_value * 131 + longint'(test_name[i]);
+    rng = new(seed_value);
+    board = new();
+    if ($value$plusargs("list_entries=%d", list_entries)) board.pin_list(list_entries);
+    init_state();
+    build_tag_bins();
+    cycle = 0;
+    rst_n = 1'b0;
+    scan_en = 1'b0;
+    scan_in = '0;
+    hdr_valid = 1'b0;
+    hdr_data = '0;
+    cmd_valid = 1'b0;
+    cmd_data = '0;
+    pld_valid = 1'b0;
+    pld_data = '0;
+    pld_last = 1'b0;
+    cpl_ready = 1'b0;
+    dlv_ready = 1'b0;
+    next_handle = 32'h100;
+    host_state = HOST_NORMAL;
+    host_arrival = 0;
+    control_age_limit = 14;
+    set_stalls(0, 0, 0, 100, 100);
+    reset_low = 1;
+    reset_fall_cycle = 0;
+    restart_epoch();
+    repeat (8) @(negedge clk);
+    #(period_ns * 0.1);
+    rst_n = 1'b1;
+    reset_low = 0;
+    reset_rise_cycle = cycle;
+    ring[0].released_at = cycle;
+    last_popped_release = cycle;
+    awaiting_first_access = 1;
+    first_access_check = 0;
+
+    // one receive and its message on an idle block fix whether a new entry has age 0 or 1
+    wait_count(COUNT_CREDIT_RETURNS, 1, "credits after the first reset", 1000);
+    void'(post(16'hFFF0, 24'd1, 32'd1));
+    drain("age calibration receive");
+    send(rendezvous_item(16'hFFF0, 24'd1, 32'd1, 0));
+    drain("age calibration message");
+    if (board.age_offset_known < 0) fail("the age of a new entry was not settled");
+    check_completions++;
+
+    case (test_name)
+      "workload": test_workload();
+      "ordering": test_ordering();
+      "wildcard": test_wildcard();
+      "host_list": test_host_list();
+      "host_ring": test_host_ring();
+      "host_age": test_host_age();
+      "reset": test_reset();
+      "backpressure": test_backpressure();
+      "config": test_config();
+      "errors": test_errors();
+      "random": test_random();
+      default: fail($sformatf("unknown test %s", test_name));
+    endcase
+    finish_run();
+    report();
+    $display("FIGURE cycles %0d", cycle);
+    $display("BENCH PASS");
+    $finish(0);
+  end
+
+endmodule
