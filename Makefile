@@ -17,6 +17,7 @@ $(BUILD)/sums/%.md5: FORCE
 include tools/tmu.mk
 include flow/flow.mk
 include tools/checks.mk
+include tools/layout.mk
 
 # protocol models, outside CI
 model:
@@ -46,3 +47,7 @@ ci:
 	done; \
 	echo "$$passed passed, $$failed failed"; \
 	[ $$failed -eq 0 ]
+
+# sign-off feed points under the bump pads, from the routed layout
+feed-points: $(FLOW_DIR)/6_final.def scripts/feed_points.py
+	python3 scripts/feed_points.py $(FLOW_DIR)/6_final.def signoff/feed_points.toml

@@ -1,10 +1,13 @@
-include = "signoff/tmu.limits.toml"
+include = ["signoff/tmu.limits.toml", "signoff/feed_points.toml"]
 design = "design.json"
 
+[vars]
+build = "build"
+
 [files]
-synth = "build/synth/tmu.v"
-def = "build/flow/6_final.def"
-gds = "build/flow/6_final.gds"
+synth = "$build/synth/tmu.v"
+def = "$build/flow/6_final.def"
+gds = "$build/flow/6_final.gds"
 
 [[mode]]
 name = "func"
