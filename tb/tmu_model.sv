@@ -2,14 +2,18 @@
 
 package tmu_model_pkg;
 
-  // list size: the plan allows 8 to 24 entries and sets it after the first synthesis
-  localparam int LIST_FEWEST = 8;
-  localparam int LIST_MOST = 24;
+  localparam int LIST_ENTRIES = 8;
   localparam int SLOTS = 256;
   localparam int MAX_EAGER_BYTES = 512;
 
   // ops that may still complete normally once a host-mode cause is seen
   localparam int ENTRY_LAG = 3;
+
+  // an age over the limit is seen when its bin is read, at least once in this many operations
+  localparam int AGE_SCAN_OPS = 512;
+
+  // cycles that the ring cause must hold with no header waiting
+  localparam int RING_HOLD_CYCLES = 16;
 
   // widest merge search before the checker gives up
   localparam int SEARCH_LIMIT = 200000;
@@ -127,6 +131,7 @@ package tmu_model_pkg;
     bit check_age;
     int age_low;
     int age_high;
+    bit flush_entry;
     int message;
   } expect_t;
 
@@ -180,6 +185,7 @@ package tmu_model_pkg;
     e.check_age = 0;
     e.age_low = 0;
     e.age_high = 0;
+    e.flush_entry = 0;
     e.message = -1;
     e.value[3:0] = status[3:0];
     e.mask[3:0] = '1;
@@ -314,7 +320,7 @@ package tmu_model_pkg;
   endclass
 
   // one possible state of the block, reached by one merge of the header and command streams
-  class tmu_world;
+  class block_state;
     int next_header;
     int next_command;
     int mode;
@@ -324,26 +330,16 @@ package tmu_model_pkg;
     int cause;
     int recent[ENTRY_LAG];
     int age_limit;
-    int age_offset;
+    int age_seen;
     entry_t entries[$];
     int list_fill;
-    int list_low;
-    int list_high;
-    int list_choice;
-    bit list_split;
-    int ordered[$];
-    int bag[$];
-    int floating[$];
-
-    function new(int offset);
-      age_offset = offset;
-    endfunction
+    int owed_in_order[$];
+    int owed_any_order[$];
+    int owed_any_time[$];
 
     function void start();
       next_header = 0;
       next_command = 0;
-      list_low = LIST_FEWEST;
-      list_high = LIST_MOST;
       clear_state();
     endfunction
 
@@ -355,18 +351,17 @@ package tmu_model_pkg;
       cause = 0;
       for (int i = 0; i < ENTRY_LAG; i++) recent[i] = -1;
       age_limit = 14;
+      age_seen = -1;
       entries.delete();
       list_fill = 0;
-      list_choice = 0;
-      list_split = 0;
-      ordered.delete();
-      bag.delete();
-      floating.delete();
+      owed_in_order.delete();
+      owed_any_order.delete();
+      owed_any_time.delete();
     endfunction
 
-    function tmu_world copy();
-      tmu_world w;
-      w = new(age_offset);
+    function block_state copy();
+      block_state w;
+      w = new();
       w.next_header = next_header;
       w.next_command = next_command;
       w.mode = mode;
@@ -376,32 +371,29 @@ package tmu_model_pkg;
       w.cause = cause;
       w.recent = recent;
       w.age_limit = age_limit;
+      w.age_seen = age_seen;
       w.entries = entries;
       w.list_fill = list_fill;
-      w.list_low = list_low;
-      w.list_high = list_high;
-      w.list_choice = 0;
-      w.list_split = 0;
-      w.ordered = ordered;
-      w.bag = bag;
-      w.floating = floating;
+      w.owed_in_order = owed_in_order;
+      w.owed_any_order = owed_any_order;
+      w.owed_any_time = owed_any_time;
       return w;
     endfunction
 
     function int age_low(entry_t e);
-      return e.age_low - age_offset;
+      return e.age_low;
     endfunction
 
     function int age_high(entry_t e);
-      return e.age_high - age_offset;
+      return e.age_high;
     endfunction
 
     function bit waiting();
-      return ordered.size() != 0 || bag.size() != 0;
+      return owed_in_order.size() != 0 || owed_any_order.size() != 0;
     endfunction
 
     function bit idle();
-      return ordered.size() == 0 && bag.size() == 0 && floating.size() == 0;
+      return owed_in_order.size() == 0 && owed_any_order.size() == 0 && owed_any_time.size() == 0;
     endfunction
 
     function int ways_used(bit unexpected, bit [7:0] bin);
@@ -424,9 +416,7 @@ package tmu_model_pkg;
       h = mix(h, longint'(triggers));
       for (int i = 0; i < ENTRY_LAG; i++) h = mix(h, longint'(recent[i]));
       h = mix(h, longint'(age_limit));
-      h = mix(h, longint'(age_offset));
-      h = mix(h, longint'(list_low));
-      h = mix(h, longint'(list_high));
+      h = mix(h, longint'(age_seen));
       set = 0;
       rank[0] = 0;
       rank[1] = 0;
@@ -443,25 +433,25 @@ package tmu_model_pkg;
         set = set + one;
       end
       h = mix(h, set);
-      foreach (ordered[i]) h = mix(h, log.pool_hash[ordered[i]]);
+      foreach (owed_in_order[i]) h = mix(h, log.pool_hash[owed_in_order[i]]);
       set = 0;
-      foreach (bag[i]) set = set + log.pool_hash[bag[i]];
+      foreach (owed_any_order[i]) set = set + log.pool_hash[owed_any_order[i]];
       h = mix(h, set);
       set = 0;
-      foreach (floating[i]) set = set + log.pool_hash[floating[i]];
+      foreach (owed_any_time[i]) set = set + log.pool_hash[owed_any_time[i]];
       return mix(h, set);
     endfunction
 
-    // take the observed completion from what this world owes, or report a miss
+    // take the observed completion from what this state owes, or report a miss
     function int find(op_log log, bit [255:0] seen, output int kind);
       kind = 0;
-      foreach (floating[i])
-        if (expect_hit(log.pool[floating[i]], seen)) return i;
+      foreach (owed_any_time[i])
+        if (expect_hit(log.pool[owed_any_time[i]], seen)) return i;
       kind = 1;
-      if (ordered.size() != 0) return expect_hit(log.pool[ordered[0]], seen) ? 0 : -1;
+      if (owed_in_order.size() != 0) return expect_hit(log.pool[owed_in_order[0]], seen) ? 0 : -1;
       kind = 2;
-      foreach (bag[i])
-        if (expect_hit(log.pool[bag[i]], seen)) return i;
+      foreach (owed_any_order[i])
+        if (expect_hit(log.pool[owed_any_order[i]], seen)) return i;
       return -1;
     endfunction
 
@@ -469,23 +459,23 @@ package tmu_model_pkg;
       expect_t e;
       flushed = 0;
       if (kind == 0) begin
-        e = log.pool[floating[index]];
-        floating.delete(index);
+        e = log.pool[owed_any_time[index]];
+        owed_any_time.delete(index);
       end else if (kind == 1) begin
-        e = log.pool[ordered[0]];
-        void'(ordered.pop_front());
+        e = log.pool[owed_in_order[0]];
+        void'(owed_in_order.pop_front());
       end else begin
-        e = log.pool[bag[index]];
-        flushed = e.check_age;
-        bag.delete(index);
+        e = log.pool[owed_any_order[index]];
+        flushed = e.flush_entry;
+        owed_any_order.delete(index);
       end
       message = e.message;
     endfunction
 
     function string owed(op_log log);
-      if (ordered.size() != 0) return describe_expect(log.pool[ordered[0]]);
-      if (bag.size() != 0) return $sformatf("one of %0d flushed entries, e.g. %s", bag.size(), describe_expect(log.pool[bag[0]]));
-      if (floating.size() != 0) return describe_expect(log.pool[floating[0]]);
+      if (owed_in_order.size() != 0) return describe_expect(log.pool[owed_in_order[0]]);
+      if (owed_any_order.size() != 0) return $sformatf("one of %0d flushed entries, e.g. %s", owed_any_order.size(), describe_expect(log.pool[owed_any_order[0]]));
+      if (owed_any_time.size() != 0) return describe_expect(log.pool[owed_any_time[0]]);
       return "nothing";
     endfunction
 
@@ -496,32 +486,25 @@ package tmu_model_pkg;
       end
     endfunction
 
-    function void check_ages(int table_index, int lag = ENTRY_LAG);
+    // an age at the limit must be seen within AGE_SCAN_OPS operations; until then host mode may start at any point
+    function void check_ages();
       int limit;
       limit = 1 << age_limit;
       foreach (entries[i])
-        if (entries[i].unexpected == table_index[0] && age_low(entries[i]) >= limit) begin
-          arm(CAUSE_AGE, lag);
+        if (age_low(entries[i]) >= limit) begin
+          if (age_seen < 0) age_seen = 0;
           return;
         end
+      age_seen = -1;
     endfunction
 
     function bit store(entry_t e, bit masked);
       if (!masked && ways_used(e.unexpected, e.bin) < 2) begin
         e.in_list = 0;
-      end else if (list_fill < list_low || (list_fill < list_high && list_choice == 0)) begin
-        // a list this full is only known to be possible: the other outcome is tried as a separate state
-        if (list_fill >= list_low) begin
-          list_split = 1;
-          list_low = list_fill + 1;
-        end
+      end else if (list_fill < LIST_ENTRIES) begin
         list_fill++;
         e.in_list = 1;
       end else begin
-        if (list_fill < list_high) begin
-          list_low = list_fill;
-          list_high = list_fill;
-        end
         return 0;
       end
       foreach (entries[i])
@@ -529,21 +512,26 @@ package tmu_model_pkg;
           entries[i].age_low++;
           entries[i].age_high++;
         end
-      e.age_low = 1;
-      e.age_high = 1;
+      e.age_low = 0;
+      e.age_high = 0;
       entries.push_back(e);
-      check_ages(int'(e.unexpected));
+      check_ages();
       return 1;
     endfunction
 
     function void remove(int index);
       if (entries[index].in_list) list_fill--;
       entries.delete(index);
+      check_ages();
     endfunction
 
     // every op shifts the record of messages matched by the last few ops
     function void step_armed();
       if (armed > 0) armed--;
+      if (age_seen >= 0) begin
+        age_seen++;
+        if (age_seen >= AGE_SCAN_OPS) arm(CAUSE_AGE);
+      end
       for (int i = ENTRY_LAG - 1; i > 0; i--) recent[i] = recent[i-1];
       recent[0] = -1;
     endfunction
@@ -569,7 +557,7 @@ package tmu_model_pkg;
           e.value[141:112] = h.length[29:0];
           e.mask[141:112] = '1;
         end
-        ordered.push_back(log.keep(e));
+        owed_in_order.push_back(log.keep(e));
         return;
       end
       if (h.kind == HEADER_CONFIG) begin
@@ -577,14 +565,13 @@ package tmu_model_pkg;
         // ops already issued behind the write still end normally
         if (mode == MODE_NORMAL) begin
           if (h.value[0]) arm(CAUSE_REQUEST);
-          check_ages(0);
-          check_ages(1);
+          check_ages();
         end
         return;
       end
       if (mode != MODE_NORMAL) begin
         e = with_message(base_expect(STATUS_SPILLED, 1), h);
-        ordered.push_back(log.keep(e));
+        owed_in_order.push_back(log.keep(e));
         host_count++;
         return;
       end
@@ -599,7 +586,7 @@ package tmu_model_pkg;
         e = with_flags(e, entries[found].any_source, entries[found].any_tag);
         e = with_handle(e, log.commands[entries[found].id].handle);
         e = with_age(e, age_low(entries[found]), age_high(entries[found]));
-        ordered.push_back(log.keep(e));
+        owed_in_order.push_back(log.keep(e));
         remove(found);
         recent[0] = next_header - 1;
         return;
@@ -616,10 +603,31 @@ package tmu_model_pkg;
       entry.source = h.source;
       entry.tag = h.tag;
       if (!store(entry, 0)) begin
-        floating.push_back(log.keep(with_message(base_expect(STATUS_SPILLED, 1), h)));
+        owed_any_time.push_back(log.keep(with_age(with_message(base_expect(STATUS_SPILLED, 1), h), 0, 0)));
         triggers++;
         arm(CAUSE_FULL);
       end
+    endfunction
+
+    function expect_t returned_now(command_op c);
+      expect_t e;
+      e = base_expect(STATUS_RETURNED, 0);
+      e = with_key(e, c.context_id, c.source, c.tag, !c.any_source, !c.any_tag);
+      e = with_flags(e, c.any_source, c.any_tag);
+      return with_handle(e, c.handle);
+    endfunction
+
+    // a header whose store failed, among the ops still in flight, that this wildcard receive matches
+    function bit failed_header_matches(op_log log, command_op c);
+      expect_t e;
+      if (armed < 0) return 0;
+      foreach (owed_any_time[i]) begin
+        e = log.pool[owed_any_time[i]];
+        if (e.value[3:0] == 4'(STATUS_SPILLED) &&
+            receive_matches(c.any_source, c.any_tag, c.context_id, c.source, c.tag, e.value[23:8], e.value[47:24], e.value[79:48]))
+          return 1;
+      end
+      return 0;
     endfunction
 
     function void apply_command(op_log log);
@@ -635,29 +643,30 @@ package tmu_model_pkg;
         e = error_expect(c.error);
         e = with_key(e, c.context_id, c.source, c.tag, 1, 1);
         e = with_handle(e, c.handle);
-        ordered.push_back(log.keep(e));
+        owed_in_order.push_back(log.keep(e));
         return;
       end
       if (c.kind == COMMAND_RESUME) begin
         if (mode == MODE_NORMAL) begin
-          ordered.push_back(log.keep(with_handle(error_expect(6), c.handle)));
+          owed_in_order.push_back(log.keep(with_handle(error_expect(6), c.handle)));
         end else if (c.handle == host_count) begin
-          ordered.push_back(log.keep(with_handle(base_expect(STATUS_ACCEPTED, 0), host_count)));
+          owed_in_order.push_back(log.keep(with_handle(base_expect(STATUS_ACCEPTED, 0), host_count)));
           mode = MODE_NORMAL;
           host_count = 0;
         end else begin
-          ordered.push_back(log.keep(with_handle(base_expect(STATUS_REFUSED, 0), host_count)));
+          owed_in_order.push_back(log.keep(with_handle(base_expect(STATUS_REFUSED, 0), host_count)));
           mode = MODE_HELD;
         end
         return;
       end
       if (mode != MODE_NORMAL) begin
-        e = base_expect(STATUS_RETURNED, 0);
-        e = with_key(e, c.context_id, c.source, c.tag, !c.any_source, !c.any_tag);
-        e = with_flags(e, c.any_source, c.any_tag);
-        e = with_handle(e, c.handle);
-        ordered.push_back(log.keep(e));
+        owed_in_order.push_back(log.keep(returned_now(c)));
         host_count++;
+        return;
+      end
+      if ((c.any_source || c.any_tag) && failed_header_matches(log, c)) begin
+        owed_any_time.push_back(log.keep(with_age(returned_now(c), 0, 0)));
+        triggers++;
         return;
       end
       found = -1;
@@ -671,7 +680,7 @@ package tmu_model_pkg;
         e = with_flags(e, c.any_source, c.any_tag);
         e = with_handle(e, c.handle);
         e = with_age(e, age_low(entries[found]), age_high(entries[found]));
-        ordered.push_back(log.keep(e));
+        owed_in_order.push_back(log.keep(e));
         recent[0] = entries[found].id;
         remove(found);
         return;
@@ -688,11 +697,7 @@ package tmu_model_pkg;
       entry.source = c.source;
       entry.tag = c.tag;
       if (!store(entry, c.any_source || c.any_tag)) begin
-        e = base_expect(STATUS_RETURNED, 0);
-        e = with_key(e, c.context_id, c.source, c.tag, !c.any_source, !c.any_tag);
-        e = with_flags(e, c.any_source, c.any_tag);
-        e = with_handle(e, c.handle);
-        floating.push_back(log.keep(e));
+        owed_any_time.push_back(log.keep(with_age(returned_now(c), 0, 0)));
         triggers++;
         arm(CAUSE_FULL);
       end
@@ -714,20 +719,26 @@ package tmu_model_pkg;
           e = with_flags(e, c.any_source, c.any_tag);
           e = with_handle(e, c.handle);
         end
-        bag.push_back(log.keep(with_age(e, age_low(entries[i]), age_high(entries[i]))));
+        e = with_age(e, age_low(entries[i]), age_high(entries[i]));
+        e.flush_entry = 1;
+        owed_any_order.push_back(log.keep(e));
       end
-      foreach (floating[i]) bag.push_back(floating[i]);
-      floating.delete();
+
+      // the failed store's completion is the first of host mode, ahead of the flush
+      foreach (owed_any_time[i]) owed_in_order.push_back(owed_any_time[i]);
+      owed_any_time.delete();
       entries.delete();
       list_fill = 0;
       mode = MODE_HOST;
       host_count = flushed + triggers;
       triggers = 0;
       armed = -1;
+      age_seen = -1;
     endfunction
 
     function bit age_possible();
       int limit;
+      if (armed >= 0) return 0;
       limit = 1 << age_limit;
       foreach (entries[i])
         if (age_high(entries[i]) >= limit) return 1;
@@ -735,7 +746,7 @@ package tmu_model_pkg;
     endfunction
 
     // states that differ only in the ages of their entries become one state with age ranges
-    function void widen(tmu_world other);
+    function void widen(block_state other);
       foreach (entries[i])
         foreach (other.entries[j])
           if (other.entries[j].id == entries[i].id && other.entries[j].unexpected == entries[i].unexpected) begin
@@ -757,18 +768,14 @@ package tmu_model_pkg;
     endfunction
   endclass
 
-  typedef tmu_world tmu_world_queue[$];
+  typedef block_state block_state_queue[$];
 
   // the set of block states that agree with every completion seen so far
   class tmu_scoreboard;
     op_log log;
-    tmu_world worlds[$];
-    int age_offset_known;
-    int list_low_known;
-    int list_high_known;
+    block_state states[$];
     int searched;
     int widest;
-    int checked;
     string failure;
 
     // ring view kept by the testbench
@@ -778,128 +785,99 @@ package tmu_model_pkg;
 
     function new();
       log = new();
-      age_offset_known = -1;
-      list_low_known = LIST_FEWEST;
-      list_high_known = LIST_MOST;
       widest = 0;
-      checked = 0;
       restart();
     endfunction
 
     function void restart();
-      tmu_world w;
+      block_state state;
       log.headers.delete();
       log.commands.delete();
       log.pool.delete();
       log.pool_hash.delete();
-      worlds.delete();
-      if (age_offset_known != 1) begin
-        w = new(0);
-        w.start();
-        w.list_low = list_low_known;
-        w.list_high = list_high_known;
-        worlds.push_back(w);
-      end
-      if (age_offset_known != 0) begin
-        w = new(1);
-        w.start();
-        w.list_low = list_low_known;
-        w.list_high = list_high_known;
-        worlds.push_back(w);
-      end
+      states.delete();
+      state = new();
+      state.start();
+      states.push_back(state);
       head_message = -1;
       low_credit_cycle = -1000000;
       credits_now = 0;
     endfunction
 
     function int available_headers(longint cutoff);
-      int n;
-      n = log.headers.size();
-      while (n > 0 && log.headers[n-1].accepted >= cutoff) n--;
-      return n;
+      int count;
+      count = log.headers.size();
+      while (count > 0 && log.headers[count-1].accepted >= cutoff) count--;
+      return count;
     endfunction
 
     function int available_commands(longint cutoff);
-      int n;
-      n = log.commands.size();
-      while (n > 0 && log.commands[n-1].accepted >= cutoff) n--;
-      return n;
+      int count;
+      count = log.commands.size();
+      while (count > 0 && log.commands[count-1].accepted >= cutoff) count--;
+      return count;
     endfunction
 
-    function longint last_accepted(tmu_world w);
-      longint t;
-      t = -1000000;
-      if (w.next_header > 0) t = log.headers[w.next_header-1].accepted;
-      if (w.next_command > 0 && log.commands[w.next_command-1].accepted > t) t = log.commands[w.next_command-1].accepted;
-      return t;
+    function longint last_accepted(block_state state);
+      longint latest;
+      latest = -1000000;
+      if (state.next_header > 0) latest = log.headers[state.next_header-1].accepted;
+      if (state.next_command > 0 && log.commands[state.next_command-1].accepted > latest)
+        latest = log.commands[state.next_command-1].accepted;
+      return latest;
     endfunction
 
-    // the ring cause may have held at this point of the merge, or a few ops before it with the head message's op in flight
-    function bit ring_possible(tmu_world w);
-      if (w.mode != MODE_NORMAL || head_message < 0 || low_credit_cycle < 0) return 0;
-      if (low_credit_cycle < last_accepted(w)) return 0;
-      return w.message_unmatched(head_message) || w.recently_matched(head_message);
+    // the ring cause may have held at this point of the merge, or a few ops before it with the head message'code op in flight
+    function bit ring_possible(block_state state);
+      if (state.mode != MODE_NORMAL || head_message < 0 || low_credit_cycle < 0) return 0;
+      if (low_credit_cycle < last_accepted(state)) return 0;
+      return state.message_unmatched(head_message) || state.recently_matched(head_message);
     endfunction
 
     // every way to go one op further
-    function void successors(tmu_world w, int headers, int commands, bit quiet, ref tmu_world next[$]);
-      tmu_world n;
+    function void successors(block_state state, int headers, int commands, ref block_state next[$]);
+      block_state following;
       next.delete();
-      if (w.armed >= 0) begin
-        n = w.copy();
-        n.enter_host(log);
-        next.push_back(n);
-        if (w.armed == 0) return;
-      end else if (w.mode == MODE_NORMAL && ring_possible(w)) begin
-        n = w.copy();
-        n.cause = CAUSE_RING;
-        n.enter_host(log);
-        next.push_back(n);
-      end else if (w.mode == MODE_NORMAL && w.age_possible()) begin
-        n = w.copy();
-        n.arm(CAUSE_AGE);
-        next.push_back(n);
+      if (state.armed >= 0) begin
+        following = state.copy();
+        following.enter_host(log);
+        next.push_back(following);
+        if (state.armed == 0) return;
+      end else if (state.mode == MODE_NORMAL && ring_possible(state)) begin
+        following = state.copy();
+        following.cause = CAUSE_RING;
+        following.enter_host(log);
+        next.push_back(following);
+      end else if (state.mode == MODE_NORMAL && state.age_possible()) begin
+        following = state.copy();
+        following.arm(CAUSE_AGE);
+        next.push_back(following);
       end
-      if (w.next_header < headers && w.mode != MODE_HELD) begin
-        n = w.copy();
-        n.apply_header(log);
-        next.push_back(n);
-        if (n.list_split) begin
-          n = w.copy();
-          n.list_choice = 1;
-          n.apply_header(log);
-          n.list_choice = 0;
-          next.push_back(n);
-        end
+      if (state.next_header < headers && state.mode != MODE_HELD) begin
+        following = state.copy();
+        following.apply_header(log);
+        next.push_back(following);
       end
-      if (w.next_command < commands) begin
-        n = w.copy();
-        n.apply_command(log);
-        next.push_back(n);
-        if (n.list_split) begin
-          n = w.copy();
-          n.list_choice = 1;
-          n.apply_command(log);
-          n.list_choice = 0;
-          next.push_back(n);
-        end
+      if (state.next_command < commands) begin
+        following = state.copy();
+        following.apply_command(log);
+        next.push_back(following);
       end
-      foreach (next[i]) next[i].list_split = 0;
     endfunction
 
     // explain one completion that became visible at cycle visible; returns 0 when no merge explains it
     function bit observe(bit [255:0] seen, longint visible, output int message, output bit flushed);
-      tmu_world stack[$];
-      tmu_world results[$];
-      tmu_world next[$];
-      tmu_world w;
-      tmu_world t;
+      block_state stack[$];
+      block_state results[$];
+      block_state next[$];
+      block_state state;
+      block_state trial;
       bit visited[longint];
       bit kept[longint];
       int headers;
       int commands;
-      int m;
-      bit f;
+      int taken_message;
+      bit taken_flushed;
       string example;
       message = -1;
       flushed = 0;
@@ -907,87 +885,85 @@ package tmu_model_pkg;
       commands = available_commands(visible);
       searched = 0;
       example = "";
-      foreach (worlds[i]) stack.push_back(worlds[i]);
+      foreach (states[i]) stack.push_back(states[i]);
       while (stack.size() != 0) begin
-        w = stack.pop_back();
+        state = stack.pop_back();
         searched++;
         if (searched > SEARCH_LIMIT) begin
           failure = $sformatf("merge search wider than %0d states", SEARCH_LIMIT);
           return 0;
         end
-        if (w.floating.size() != 0 || w.waiting()) begin
+        if (state.owed_any_time.size() != 0 || state.waiting()) begin
           int index;
           int kind;
-          index = w.find(log, seen, kind);
+          index = state.find(log, seen, kind);
           if (index >= 0) begin
-            longint s;
-            t = w.copy();
-            t.take(log, index, kind, m, f);
-            s = t.signature(log);
-            if (!kept.exists(s)) begin
-              kept[s] = 1;
-              results.push_back(t);
-              message = m;
-              flushed = f;
+            longint code;
+            trial = state.copy();
+            trial.take(log, index, kind, taken_message, taken_flushed);
+            code = trial.signature(log);
+            if (!kept.exists(code)) begin
+              kept[code] = 1;
+              results.push_back(trial);
+              message = taken_message;
+              flushed = taken_flushed;
             end
             continue;
           end
-          if (w.waiting()) begin
-            if (example == "") example = $sformatf("expected %s", w.owed(log));
+          if (state.waiting()) begin
+            if (example == "") example = $sformatf("expected %code", state.owed(log));
             continue;
           end
         end
-        successors(w, headers, commands, 0, next);
+        successors(state, headers, commands, next);
         if (next.size() == 0 && example == "")
-          example = $sformatf("no op left to explain it (headers %0d of %0d, commands %0d of %0d)", w.next_header, headers,
-                              w.next_command, commands);
+          example = $sformatf("no op left to explain it (headers %0d of %0d, commands %0d of %0d)", state.next_header, headers,
+                              state.next_command, commands);
         foreach (next[i]) begin
-          longint s;
-          s = next[i].signature(log);
-          if (!visited.exists(s)) begin
-            visited[s] = 1;
+          longint code;
+          code = next[i].signature(log);
+          if (!visited.exists(code)) begin
+            visited[code] = 1;
             stack.push_back(next[i]);
           end
         end
       end
       if (searched > widest) widest = searched;
       if (results.size() == 0) begin
-        failure = $sformatf("completion %s fits no order of operations; %s", describe(seen), example);
+        failure = $sformatf("completion %code fits no order of operations; %code", describe(seen), example);
         return 0;
       end
-      worlds = merge(prune(results, headers, commands));
-      settle_offset();
-      checked++;
+      states = merge(prune(results, headers, commands));
       release_pool();
       return 1;
     endfunction
 
     // a state that another state reaches by applying more ops of one stream adds nothing: drop it
-    function void prune_walk(tmu_world from, bit header_stream, int headers, int commands, ref int index_of[longint],
+    function void prune_walk(block_state from, bit header_stream, int headers, int commands, ref int index_of[longint],
                              ref bit gone[$]);
-      tmu_world w;
-      longint s;
-      w = from;
+      block_state state;
+      longint code;
+      state = from;
       for (int step = 0; step < 64; step++) begin
         if (header_stream) begin
-          if (w.next_header >= headers || w.mode == MODE_HELD) return;
-          w = w.copy();
-          w.apply_header(log);
+          if (state.next_header >= headers || state.mode == MODE_HELD) return;
+          state = state.copy();
+          state.apply_header(log);
         end else begin
-          if (w.next_command >= commands) return;
-          w = w.copy();
-          w.apply_command(log);
+          if (state.next_command >= commands) return;
+          state = state.copy();
+          state.apply_command(log);
         end
-        if (!w.idle() || w.armed == 0) return;
-        s = w.signature(log);
-        if (index_of.exists(s)) gone[index_of[s]] = 1;
+        if (!state.idle() || state.armed == 0) return;
+        code = state.signature(log);
+        if (index_of.exists(code)) gone[index_of[code]] = 1;
       end
     endfunction
 
-    function tmu_world_queue prune(tmu_world results[$], int headers, int commands);
+    function block_state_queue prune(block_state results[$], int headers, int commands);
       int index_of[longint];
       bit gone[$];
-      tmu_world kept[$];
+      block_state kept[$];
       if (results.size() < 2) return results;
       results.sort() with (item.next_header + item.next_command);
       foreach (results[i]) begin
@@ -1004,9 +980,9 @@ package tmu_model_pkg;
       return kept;
     endfunction
 
-    function tmu_world_queue merge(tmu_world results[$]);
+    function block_state_queue merge(block_state results[$]);
       int index_of[longint];
-      tmu_world merged[$];
+      block_state merged[$];
       longint shape;
       if (results.size() < 2) return results;
       foreach (results[i]) begin
@@ -1021,33 +997,13 @@ package tmu_model_pkg;
       return merged;
     endfunction
 
-    function void settle_offset();
-      bit seen_offset[2];
-      int low;
-      int high;
-      low = LIST_MOST;
-      high = LIST_FEWEST;
-      foreach (worlds[i]) begin
-        if (worlds[i].list_low < low) low = worlds[i].list_low;
-        if (worlds[i].list_high > high) high = worlds[i].list_high;
-      end
-      if (worlds.size() != 0) begin
-        list_low_known = low;
-        list_high_known = high;
-      end
-      if (age_offset_known >= 0) return;
-      seen_offset[0] = 0;
-      seen_offset[1] = 0;
-      foreach (worlds[i]) seen_offset[worlds[i].age_offset] = 1;
-      if (seen_offset[0] != seen_offset[1]) age_offset_known = seen_offset[1] ? 1 : 0;
-    endfunction
 
     // the block has been quiet: every accepted op must have taken effect and owes nothing
     function bit settle(bit ring_definite);
-      tmu_world stack[$];
-      tmu_world results[$];
-      tmu_world next[$];
-      tmu_world w;
+      block_state stack[$];
+      block_state results[$];
+      block_state next[$];
+      block_state state;
       bit visited[longint];
       bit kept[longint];
       int headers;
@@ -1057,55 +1013,54 @@ package tmu_model_pkg;
       commands = log.commands.size();
       searched = 0;
       example = "";
-      foreach (worlds[i]) stack.push_back(worlds[i]);
+      foreach (states[i]) stack.push_back(states[i]);
       while (stack.size() != 0) begin
-        w = stack.pop_back();
+        state = stack.pop_back();
         searched++;
         if (searched > SEARCH_LIMIT) begin
           failure = $sformatf("merge search wider than %0d states", SEARCH_LIMIT);
           return 0;
         end
-        if (!w.idle()) begin
-          if (example == "") example = $sformatf("still expected %s", w.owed(log));
+        if (!state.idle()) begin
+          if (example == "") example = $sformatf("still expected %code", state.owed(log));
           continue;
         end
-        successors(w, headers, commands, 1, next);
-        if ((w.next_header >= headers || w.mode == MODE_HELD) && w.next_command >= commands && w.armed < 0) begin
-          if (ring_definite && w.mode == MODE_NORMAL && w.message_unmatched(head_message)) begin
+        successors(state, headers, commands, next);
+        if ((state.next_header >= headers || state.mode == MODE_HELD) && state.next_command >= commands && state.armed < 0) begin
+          if (ring_definite && state.mode == MODE_NORMAL && state.message_unmatched(head_message)) begin
             if (example == "") example = "host mode expected: the head message is unmatched and fewer than four slots are free";
           end else begin
-            longint s;
-            s = w.signature(log);
-            if (!kept.exists(s)) begin
-              kept[s] = 1;
-              results.push_back(w);
+            longint code;
+            code = state.signature(log);
+            if (!kept.exists(code)) begin
+              kept[code] = 1;
+              results.push_back(state);
             end
           end
         end
         foreach (next[i]) begin
-          longint s;
-          s = next[i].signature(log);
-          if (!visited.exists(s)) begin
-            visited[s] = 1;
+          longint code;
+          code = next[i].signature(log);
+          if (!visited.exists(code)) begin
+            visited[code] = 1;
             stack.push_back(next[i]);
           end
         end
       end
       if (searched > widest) widest = searched;
       if (results.size() == 0) begin
-        failure = $sformatf("block quiet but %s", example);
+        failure = $sformatf("block quiet but %code", example);
         return 0;
       end
-      worlds = results;
-      settle_offset();
+      states = results;
       release_pool();
       return 1;
     endfunction
 
     // the pool of owed completions is emptied whenever no state owes one
     function void release_pool();
-      foreach (worlds[i])
-        if (!worlds[i].idle()) return;
+      foreach (states[i])
+        if (!states[i].idle()) return;
       log.pool.delete();
       log.pool_hash.delete();
     endfunction
@@ -1115,7 +1070,7 @@ package tmu_model_pkg;
         header_op h;
         h = log.headers[index];
         case (h.kind)
-          HEADER_MESSAGE: return $sformatf("H%0d %s %0h/%0h/%0h slot %0d at %0d", index, h.rendezvous ? "rdv" : "eager",
+          HEADER_MESSAGE: return $sformatf("H%0d %code %0h/%0h/%0h slot %0d at %0d", index, h.rendezvous ? "rdv" : "eager",
                                            h.context_id, h.source, h.tag, h.slot, h.accepted);
           HEADER_CONFIG: return $sformatf("H%0d config %0h at %0d", index, h.value, h.accepted);
           default: return $sformatf("H%0d error %0d at %0d", index, h.error, h.accepted);
@@ -1138,43 +1093,34 @@ package tmu_model_pkg;
       int first_command;
       first_header = log.headers.size();
       first_command = log.commands.size();
-      foreach (worlds[i]) begin
-        $display("  state %0d: cause %0d header %0d command %0d mode %0d armed %0d count %0d stored %0d list %0d owed %0d/%0d/%0d offset %0d",
-                 i, worlds[i].cause, worlds[i].next_header, worlds[i].next_command, worlds[i].mode, worlds[i].armed, worlds[i].host_count,
-                 worlds[i].entries.size(), worlds[i].list_fill, worlds[i].ordered.size(), worlds[i].bag.size(),
-                 worlds[i].floating.size(), worlds[i].age_offset);
-        if (worlds[i].next_header < first_header) first_header = worlds[i].next_header;
-        if (worlds[i].next_command < first_command) first_command = worlds[i].next_command;
+      foreach (states[i]) begin
+        $display("  state %0d: cause %0d header %0d command %0d mode %0d armed %0d count %0d stored %0d list %0d owed %0d/%0d/%0d",
+                 i, states[i].cause, states[i].next_header, states[i].next_command, states[i].mode, states[i].armed, states[i].host_count,
+                 states[i].entries.size(), states[i].list_fill, states[i].owed_in_order.size(), states[i].owed_any_order.size(),
+                 states[i].owed_any_time.size());
+        if (states[i].next_header < first_header) first_header = states[i].next_header;
+        if (states[i].next_command < first_command) first_command = states[i].next_command;
       end
-      if (worlds.size() != 0)
-        foreach (worlds[0].entries[i])
-          $display("  stored %s %0d age %0d %s", worlds[0].entries[i].unexpected ? "message" : "receive", worlds[0].entries[i].id,
-                   worlds[0].age_low(worlds[0].entries[i]), worlds[0].entries[i].in_list ? "list" : "way");
-      for (int i = first_header; i < log.headers.size() && i < first_header + 24; i++) $display("  open %s", op_text(1, i));
-      for (int i = first_command; i < log.commands.size() && i < first_command + 24; i++) $display("  open %s", op_text(0, i));
+      if (states.size() != 0)
+        foreach (states[0].entries[i])
+          $display("  stored %code %0d age %0d %code", states[0].entries[i].unexpected ? "message" : "receive", states[0].entries[i].id,
+                   states[0].age_low(states[0].entries[i]), states[0].entries[i].in_list ? "list" : "way");
+      for (int i = first_header; i < log.headers.size() && i < first_header + 24; i++) $display("  open %code", op_text(1, i));
+      for (int i = first_command; i < log.commands.size() && i < first_command + 24; i++) $display("  open %code", op_text(0, i));
       $display("  ring head header %0d, low credits at %0d, credits %0d", head_message, low_credit_cycle, credits_now);
-    endfunction
-
-    function void pin_list(int entries);
-      list_low_known = entries;
-      list_high_known = entries;
-      foreach (worlds[i]) begin
-        worlds[i].list_low = entries;
-        worlds[i].list_high = entries;
-      end
     endfunction
 
     function int stored_entries();
       int most;
       most = 0;
-      foreach (worlds[i])
-        if (worlds[i].stored_count() > most) most = worlds[i].stored_count();
+      foreach (states[i])
+        if (states[i].stored_count() > most) most = states[i].stored_count();
       return most;
     endfunction
 
     function bit in_host_mode();
-      foreach (worlds[i])
-        if (worlds[i].mode != MODE_NORMAL) return 1;
+      foreach (states[i])
+        if (states[i].mode != MODE_NORMAL) return 1;
       return 0;
     endfunction
   endclass

@@ -274,12 +274,12 @@ module tmu_tb;
   int check_protocol;
   int check_latency;
   int check_reset;
-  int check_host;
+  int check_scenario;
   int latency_worst;
   int latency_probes;
   bit latency_enforced;
   int credit_returns;
-  int most_worlds;
+  int most_states;
 
   bit completion_flushed;
   int completion_message;
@@ -288,8 +288,8 @@ module tmu_tb;
   bit host_keep_returns;
   int host_think_cycles;
   bit verbose;
+  int low_streak;
   int receives_kept;
-  int list_entries;
   longint last_beat_cycle;
   longint dump_cycle;
 
@@ -660,7 +660,7 @@ module tmu_tb;
       end
       STATUS_REFUSED: begin
         command_item r;
-        check_host++;
+        check_scenario++;
         if (host_state != HOST_WAIT_REFUSAL) fail("resume refused while the host sent none");
         if (int'(handle) != host_consumed)
           fail($sformatf("refusal carries count %0d, the host consumed %0d host-mode completions before it", handle, host_consumed));
@@ -675,7 +675,7 @@ module tmu_tb;
         resume_queue.push_back(r);
       end
       STATUS_ACCEPTED: begin
-        check_host++;
+        check_scenario++;
         if (host_state != HOST_WAIT_ACCEPT) fail("resume accepted before the refusal");
         if (int'(handle) != host_consumed) fail($sformatf("accepted resume carries count %0d, host consumed %0d", handle, host_consumed));
         acceptances++;
@@ -826,10 +826,10 @@ module tmu_tb;
         dump_ring();
         fail(board.failure);
       end
-      if (verbose) $display("%0d completion %s (states %0d, searched %0d)", cycle, describe(cpl_data), board.worlds.size(), board.searched);
+      if (verbose) $display("%0d completion %s (states %0d, searched %0d)", cycle, describe(cpl_data), board.states.size(), board.searched);
       if (cycle == dump_cycle) board.dump();
       check_completions++;
-      if (board.worlds.size() > most_worlds) most_worlds = board.worlds.size();
+      if (board.states.size() > most_states) most_states = board.states.size();
       completion_message = message;
       completion_flushed = flushed;
       if (cpl_data[4]) begin
@@ -1043,7 +1043,8 @@ module tmu_tb;
       board.credits_now = credits;
       if (ring.size() != 0)
         if (ring[0].message < 0) board.credits_now = SLOTS;
-      if (board.credits_now < 4) board.low_credit_cycle = cycle;
+      low_streak = (board.credits_now < 4) ? low_streak + 1 : 0;
+      if (low_streak >= RING_HOLD_CYCLES) board.low_credit_cycle = cycle;
       board.head_message = head_header();
 
       if (hdr_valid || cmd_valid || pld_valid || cpl_valid === 1'b1 || dlv_valid === 1'b1 || crd_valid === 1'b1) quiet = 0;
@@ -1154,7 +1155,7 @@ module tmu_tb;
       fail($sformatf("%s (at %s)", board.failure, where));
     end
     if (delivery_queue.size() != 0) fail($sformatf("%0d deliveries owed at %s", delivery_queue.size(), where));
-    if (board.worlds.size() > most_worlds) most_worlds = board.worlds.size();
+    if (board.states.size() > most_states) most_states = board.states.size();
   endtask
 
   task automatic drain(string where, int limit = 200000);
@@ -1213,24 +1214,22 @@ module tmu_tb;
       host_keep_returns = 0;
     end
     if (board.stored_entries() != 0) fail("entries still stored at the end");
-    foreach (board.worlds[i])
-      if (board.worlds[i].mode != MODE_NORMAL) fail("block still in host mode at the end");
+    foreach (board.states[i])
+      if (board.states[i].mode != MODE_NORMAL) fail("block still in host mode at the end");
     if (ring.size() != 0 || credits != SLOTS) fail($sformatf("ring not empty at the end: %0d credits held", credits));
     check_credits++;
   endtask
 
   function automatic void report();
-    $display("CHECKS completions %0d beats %0d credit returns %0d protocol %0d latency %0d reset %0d host %0d", check_completions,
-             check_beats, check_credits, check_protocol, check_latency, check_reset, check_host);
+    $display("CHECKS completions %0d beats %0d credit returns %0d protocol %0d latency %0d reset %0d scenario %0d", check_completions,
+             check_beats, check_credits, check_protocol, check_latency, check_reset, check_scenario);
     $display("TRAFFIC headers %0d commands %0d payload beats %0d delivered beats %0d credit returns %0d", headers_accepted,
              commands_accepted, beats_accepted, beats_delivered, credit_returns);
     $display("STATUS match %0d spilled %0d returned %0d accepted %0d refused %0d error %0d; errors 1-6: %0d %0d %0d %0d %0d %0d",
              status_seen[0], status_seen[1], status_seen[2], status_seen[3], status_seen[4], status_seen[5], error_seen[1],
              error_seen[2], error_seen[3], error_seen[4], error_seen[5], error_seen[6]);
     $display("HOST entries %0d refusals %0d acceptances %0d matched by host %0d; model states at most %0d, widest search %0d",
-             host_mode_entries, refusals, acceptances, host_matched, most_worlds, board.widest);
-    $display("MODEL list entries %0d to %0d, new entry age %0d", board.list_low_known, board.list_high_known,
-             1 - board.age_offset_known);
+             host_mode_entries, refusals, acceptances, host_matched, most_states, board.widest);
   endfunction
 
   // counters the tests wait on
@@ -1271,7 +1270,7 @@ module tmu_tb;
   endtask
 
   function automatic void expect_at_least(int value, int target, string what);
-    check_host++;
+    check_scenario++;
     if (value < target) fail($sformatf("%s: %0d, expected at least %0d", what, value, target));
   endfunction
 
@@ -1495,7 +1494,7 @@ module tmu_tb;
       drain("back to back on one bin");
     end
 
-    // review finding 1: W1 and W2 both match H1 and H2, issued two cycles apart
+    // design review finding 1: W1 and W2 both match H1 and H2, issued two cycles apart
     context_id = 16'h0540;
     void'(post(context_id, 24'd6, 32'd0, 0, 1));
     void'(post(context_id, 24'd6, 32'd0, 0, 1));
@@ -1635,7 +1634,7 @@ module tmu_tb;
     // fill one PRQ bin and the list, whatever its size, so that a receive finds no room
     bin = 45;
     host_keep_returns = 1;
-    for (int i = 0; i < 2 + LIST_MOST + 1; i++) void'(post(context_id, 24'd4, tag_in_bin(context_id, 24'd4, bin, i), 0, 0, 3));
+    for (int i = 0; i < 2 + LIST_ENTRIES + 1; i++) void'(post(context_id, 24'd4, tag_in_bin(context_id, 24'd4, bin, i), 0, 0, 3));
     for (int i = 0; i < 10; i++) begin
       parser_item item;
       item = rendezvous_item(16'h0710, 24'd1, 32'(i), i);
@@ -1665,7 +1664,7 @@ module tmu_tb;
     context_id = 16'h0730;
     bin = 180;
     entries_before = host_mode_entries;
-    for (int i = 0; i < 2 + LIST_MOST + 1; i++) send(rendezvous_item(context_id, 24'd5, tag_in_bin(context_id, 24'd5, bin, i), i));
+    for (int i = 0; i < 2 + LIST_ENTRIES + 1; i++) send(rendezvous_item(context_id, 24'd5, tag_in_bin(context_id, 24'd5, bin, i), i));
     for (int i = 0; i < 4; i++) void'(post(16'h0731, 24'd5, 32'(i), 0, 0, 6));
     drain("UMQ bin and list full");
     expect_at_least(host_mode_entries, entries_before + 1, "host mode by a full UMQ bin");
@@ -2022,12 +2021,12 @@ module tmu_tb;
     check_protocol = 0;
     check_latency = 0;
     check_reset = 0;
-    check_host = 0;
+    check_scenario = 0;
     latency_worst = 0;
     latency_probes = 0;
     latency_enforced = 0;
     credit_returns = 0;
-    most_worlds = 0;
+    most_states = 0;
     match_window = 0;
     match_window_cycles = 0;
     match_window_transfers = 0;
@@ -2043,6 +2042,7 @@ module tmu_tb;
     host_think_cycles = 0;
     delivery_beat = 0;
     receives_kept = 0;
+    low_streak = 0;
   endfunction
 
   // watchdog, one per run
@@ -2064,7 +2064,6 @@ module tmu_tb;
     foreach (test_name[i]) seed_value = seed_value * 131 + longint'(test_name[i]);
     rng = new(seed_value);
     board = new();
-    if ($value$plusargs("list_entries=%d", list_entries)) board.pin_list(list_entries);
     init_state();
     build_tag_bins();
     cycle = 0;
@@ -2098,14 +2097,12 @@ module tmu_tb;
     awaiting_first_access = 1;
     first_access_check = 0;
 
-    // one receive and its message on an idle block fix whether a new entry has age 0 or 1
+    // one receive and its message on an idle block: the newest entry has age 0
     wait_count(COUNT_CREDIT_RETURNS, 1, "credits after the first reset", 1000);
     void'(post(16'hFFF0, 24'd1, 32'd1));
-    drain("age calibration receive");
+    drain("newest entry receive");
     send(rendezvous_item(16'hFFF0, 24'd1, 32'd1, 0));
-    drain("age calibration message");
-    if (board.age_offset_known < 0) fail("the age of a new entry was not settled");
-    check_completions++;
+    drain("newest entry message");
 
     case (test_name)
       "workload": test_workload();
