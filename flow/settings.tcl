@@ -89,10 +89,13 @@ set sram_offset_fast {85 130}
 set setup_margin 10
 set hold_margin 5
 set hold_buffer_share 20
+set shift_hold_margin 5
+set scan_in_hold_margin 35
+set port_buffer BUFx2_ASAP7_75t_L
 
 # global and detailed routing
 set routing_adjustment 0.25
 set max_overflow 0
 
 # finish
-set fill_cells {DECAPx10_ASAP7_75t_L DECAPx6_ASAP7_75t_L DECAPx4_ASAP7_75t_L DECAPx2_ASAP7_75t_L DECAPx1_ASAP7_75t_L FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L}
+set fill_cells {FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_SL}

@@ -5,3 +5,9 @@ place-02,2026-12-20,uncommitted,place,67.7,0.0,-10.9,9,-,11126
 ir-01,2026-12-20,uncommitted,place,67.7,0.0,-10.9,9,-,11126
 early-01,2026-12-20,uncommitted,place,67.7,0.0,-10.9,9,-,11126
 place-03,2026-12-20,2e547f3,place,51.9,0.0,-9.6,158,-,10288
+cts-01,2026-12-20,uncommitted,cts,-,-,-,-,-,-
+cts-02,2026-12-20,uncommitted,cts,121.6,0.0,5.0,-,-,12420
+finish-01,2026-12-20,uncommitted,finish,119.1,0.0,4.5,0,0,12665
+signoff-01,2026-12-20,uncommitted,signoff,119.1,0.0,-83.2,0,0,12665
+route-01,2026-12-20,uncommitted,signoff,91.7,0.0,3.9,0,0,12716
+route-02,2026-12-20,uncommitted,finish,84.7,0.0,5.8,0,0,11797
