@@ -23,9 +23,9 @@ include tools/layout.mk
 model:
 	$(MAKE) -f model/Makefile.model model
 
-# sign-off of the sources: lock, design.json, every bench run and the mutants
+# sign-off of the sources: lock, design.json, every bench run, coverage and mutants
 signoff-bench:
-	signoff run $(CONFIG) --only lock,design,bench,mutants --out $(BUILD)/signoff-bench
+	signoff run $(CONFIG) --only lock,design,bench,coverage,mutants --out $(BUILD)/signoff-bench
 
 # constraints and taps of the placed block in every mode and corner
 signoff-early: $(FLOW_DIR)/3_place.def
@@ -51,3 +51,11 @@ ci:
 # sign-off feed points under the bump pads, from the routed layout
 feed-points: $(FLOW_DIR)/6_final.def scripts/feed_points.py
 	python3 scripts/feed_points.py $(FLOW_DIR)/6_final.def signoff/feed_points.toml
+
+# the whole sign-off: the layout to GDS, the sign-off command, then the
+# project's own checks of what the command does not measure
+signoff: gds
+	$(MAKE) feed-points
+	signoff run $(CONFIG) -D build=$(BUILD)
+	$(MAKE) check-floorplan reset-check reset-check-netlist vt-mix
+	$(MAKE) scan-shift SCAN_NETLIST=$(FLOW_DIR)/6_final.v

@@ -341,16 +341,21 @@ carries macros. The outline is about 1.8:1 with north the long edge.
    width    1.8 x 170                         ~    306 um
 
 The first estimate is therefore a core of about 306 x 170 um, rounded to
-whole rows of 0.27 um and sites of 0.054 um, and a die with 2 um more on
-every side for the pin escape, about 310 x 174 um.
+whole rows of 0.27 um and sites of 0.054 um, and a die with four rows
+(1.08 um) more on every side for the pins, about 308 x 172 um.
 
-.. note::
+The frozen netlist (synthesis of the RTL at RTL freeze, with 8 list
+entries) replaces the estimate:
 
-   Estimate. The cell area of 7,000 um2 stands until the first synthesis
-   run, whose cell area replaces it in the arithmetic above. A count of
-   the registers in the units gives about 18,000 scan flops of 0.36 um2
-   each, so the cell area may come out nearer 10,000 um2, which would
-   give a core of about 324 x 180 um.
+.. code-block:: text
+
+   cells    synthesis, scan flops swapped in   =  9,856 um2
+   core     (16,854 + 9,856) / 0.46            = 58,067 um2
+   height   sqrt(58,067 / 1.8), whole rows     = 179.55 um
+   width    58,067 / 179.55, whole sites       = 323.41 um
+
+The core is 323.41 x 179.55 um (1.80:1) and the die 325.57 x 181.71 um,
+as the floorplan of run place-03 gives.
 
 Macro band
 ~~~~~~~~~~
@@ -618,12 +623,25 @@ the logic cell count nearest 50,000, but only as far as the list path
 (E0 to E2) still meets timing at SS after placement. The count is
 reported against the plan of 50,000 and the ceiling of 100,000.
 
-.. note::
+.. list-table:: Logic cells by list size, first synthesis at SS
+   :header-rows: 1
 
-   Open until the first synthesis and placement runs. The chosen value
-   of ``LIST_ENTRIES``, the cell count it gives and the list path's
-   slack at SS are entered here from those runs. Until then the RTL
-   default of 16 stands.
+   * - ``LIST_ENTRIES``
+     - Logic cells
+     - Worst list path slack at placement
+   * - 8
+     - 54,174
+     - 74 ps (run place-03)
+   * - 16
+     - 58,896
+     - 113 ps (run place-02)
+   * - 24
+     - 62,462
+     - not placed
+
+The list has 8 entries, the size nearest the planned 50,000 logic cells,
+and its paths keep 74 ps at the slow corner. The count stands against the
+specification's ceiling of 100,000 cells.
 
 Verification
 ------------
