@@ -429,7 +429,8 @@ hands matching to the host instead. Host mode starts on any of these:
   least once in every 512 operations);
 - the message at the ring head is not matched and fewer than four slots
   are free, so that the parser may be unable to send its next message,
-  for 16 cycles in which no header is waiting or in flight;
+  for 16 cycles in which no header is waiting or in flight (where credits
+  are withheld as a reserve, the withheld credits do not count as free);
 - a configuration write with host_request set, outside host mode (in
   host mode it has no effect).
 
