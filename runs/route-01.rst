@@ -13,10 +13,13 @@ checksums).
 After the sign-off run below had started, the two side buffers of the SRAM
 branch were renamed in the clock tree script, from ``sram_clock_east`` and
 ``sram_clock_west`` to ``sram_clock_buffer_east`` and
-``sram_clock_buffer_west``, so that no cell shares its name with a net. The
-chain was run again from the placed DEF. Its final DEF differs from the
+``sram_clock_buffer_west`` (before, each cell had the name of the net that
+it drives). The chain was run again from the placed DEF. Its final DEF differs from the
 signed one in those two names alone (10 lines of 3 million), with the same
-figures at every stage, and it was not signed off again.
+figures at every stage. Slack, electrical limits, placement, macros and grid
+were run again on it and passed with the same figures (setup 91.73 ps, hold
+3.898 ps). Clocks and routing, which take an hour between them, were not
+run again on the renamed layout.
 
 .. code-block:: text
 
