@@ -648,7 +648,7 @@ module tmu_match_engine #(parameter int LIST_ENTRIES = 8) (
 
   // stamps and ages at the decision assume that no earlier decision is still
   // pending, which the two-cycle slot spacing guarantees
-  assert property (@(posedge clk) disable iff (reset) stage2_valid |-> !decision_valid);
+  assert property (@(posedge clk) disable iff (reset !== 1'b0) stage2_valid |-> !decision_valid);
 
   // a miss stores into the other table, wildcards into the list only
   always_comb begin

@@ -68,7 +68,7 @@ module tmu_match_table (
 
   // reads follow issue slots or fill idle cycles, writes come three cycles
   // after a slot, and slots are never three cycles apart
-  assert property (@(posedge clk) disable iff (reset) !(read_enable && write_enable));
+  assert property (@(posedge clk) disable iff (reset !== 1'b0) !(read_enable && write_enable));
 
   // read edge
   logic         read_done;
