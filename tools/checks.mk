@@ -18,9 +18,7 @@ CHECKS_VT_LEFS := $(CHECKS_LEF)/asap7_tech_1x_201209.lef $(foreach vt,L SL R,$(C
   $(CHECKS_LEF)/fakeram_256x128.lef
 
 CHECKS_SIM := poppy sim --threads $(CHECKS_THREADS) --build-threads $(CHECKS_THREADS)
-# the design's own assertions are dropped: from an all-X start the match
-# tables' assertion fires on the first edge, before reset can disable it
-CHECKS_RESET_SIM := $(CHECKS_SIM) --top tmu_reset_check_tb --no-assert
+CHECKS_RESET_SIM := $(CHECKS_SIM) --top tmu_reset_check_tb
 CHECKS_NETLIST_MODELS := -nospecify $(CHECKS_CELL_MODELS) $(CHECKS_MACRO_MODELS)
 CHECKS_TWO_STATE = --two-state=random:$(1) --two-state-module tmu +seed=$(1)
 
