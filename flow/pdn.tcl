@@ -6,9 +6,11 @@ set dbu [$block getDbUnitsPerMicron]
 global_connect
 set_voltage_domain -name CORE -power VDD -ground VSS
 
-# core grid: M1 rails, M5 and M6 straps, M8 and M9 straps that are the block's supply pins
+# core grid: M1 and M2 rails, M5 and M6 straps, M8 and M9 straps that are the block's supply pins
+# the M2 rail runs on past every rail via, which the V1 corner spacing rule asks for
 define_pdn_grid -name core -voltage_domains CORE -pins {M8 M9}
 add_pdn_stripe -grid core -layer M1 -width $rail_width -followpins
+add_pdn_stripe -grid core -layer M2 -width $rail_width -followpins
 lassign $m5_strap width pitch offset
 add_pdn_stripe -grid core -layer M5 -width $width -pitch $pitch -offset $offset
 lassign $m6_strap width pitch offset
@@ -37,9 +39,11 @@ add_pdn_stripe -grid core -layer M8 -width $width -pitch $pitch -offset $m8_offs
 
 # vias; the stacks through M6 and M7 keep the cut pitches that the rule deck asks for
 # M5 goes straight up to M8: through the narrow M6 straps alone the SRAM band dropped about 5%
-add_pdn_connect -grid core -layers {M1 M5}
+# five rows of cuts keep the M6 pad of each stack within the 640 nm width limit of M6
+add_pdn_connect -grid core -layers {M1 M2}
+add_pdn_connect -grid core -layers {M2 M5}
 add_pdn_connect -grid core -layers {M5 M6}
-add_pdn_connect -grid core -layers {M5 M8} -cut_pitch 0.114
+add_pdn_connect -grid core -layers {M5 M8} -cut_pitch 0.114 -max_rows $stack_rows
 add_pdn_connect -grid core -layers {M8 M9} -cut_pitch 0.114
 
 # SRAMs: their M4 supply pins are reached by M5 straps over them, which also go up to M8
@@ -48,7 +52,7 @@ lassign $m5_strap width pitch offset
 add_pdn_stripe -grid sram -layer M5 -width $width -pitch $pitch -offset $offset
 add_pdn_connect -grid sram -layers {M4 M5}
 add_pdn_connect -grid sram -layers {M5 M6}
-add_pdn_connect -grid sram -layers {M5 M8} -cut_pitch 0.114
+add_pdn_connect -grid sram -layers {M5 M8} -cut_pitch 0.114 -max_rows $stack_rows
 
 pdngen
 

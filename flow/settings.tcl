@@ -52,6 +52,7 @@ set m6_strap {0.288 5.4 0.513}
 set m8_strap {1.6 10.8}
 set m8_sram_strap {1.6 5.4}
 set m9_strap {1.6 10.8 3.0}
+set stack_rows 5
 set m8_m9_resistance {8.4e-3 8.9e-3}
 set bump_pitch 50.0
 set bump_size 16.0
