@@ -26,3 +26,13 @@ check-floorplan-bad: $(FLOW_DIR)/3_place.def scripts/check_floorplan.tcl tests/c
 	  grep -q "^MISS.*$$miss" $(FLOW_DIR)/check_floorplan_bad.log || { echo "check_floorplan did not report: $$miss"; exit 1; }; \
 	done
 	grep -c '^MISS' $(FLOW_DIR)/check_floorplan_bad.log
+
+# SRAM clock offset and tree figures of the routed block
+check-clock: $(FLOW_DIR)/6_final.def scripts/check_clock.py
+	python3 scripts/check_clock.py $(FLOW_DIR)/6_final_clock.rpt
+
+# a report whose SRAM branch arrives 50 ps ahead must fail
+check-clock-bad: scripts/check_clock.py tests/cases/clock_report_bad.rpt
+	python3 scripts/check_clock.py tests/cases/clock_report_bad.rpt > $(BUILD)/check_clock_bad.log; \
+	  test $$? -eq 1 || { echo "check_clock passed a report with a short SRAM offset"; exit 1; }
+	grep '^MISS SRAM clock offset' $(BUILD)/check_clock_bad.log
