@@ -65,3 +65,17 @@ $(FLOW_DIR)/6_final.gds: $(FLOW_DIR)/6_final.def $(call layout_sources,gds)
 	$(call layout_logged,$(PINNED) klayout -zz -rd layout_def=$< -rd gds_out=$@ -rd platform=$(PLATFORM) \
 	  -r flow/merge_gds.py,$(FLOW_DIR)/6_final_gds.log)
 	grep "^gds" $(FLOW_DIR)/6_final_gds.log && test -s $@
+
+# hand-off views: one session for each corner's timing model and one for the shift constraints
+HANDOFF_DIR ?= $(BUILD)/handoff
+SOURCES_handoff = flow/handoff.tcl $(LAYOUT_COMMON) $(SHIFT_SDC)
+handoff_step = $(call layout_logged,$(LAYOUT_ENV) $(2) FLOW_INPUT=$(FLOW_DIR)/6_final.def HANDOFF_DIR=$(HANDOFF_DIR) HANDOFF_STEP=$(1) \
+  $(PINNED) laypnr -threads $(THREADS) -exit flow/handoff.tcl,$(HANDOFF_DIR)/$(1).log)
+hand-off: $(HANDOFF_DIR)/tmu_fast.lib
+$(HANDOFF_DIR)/tmu_fast.lib: $(FLOW_DIR)/6_final.gds $(call layout_sources,handoff)
+	mkdir -p $(HANDOFF_DIR)
+	$(call handoff_step,slow,)
+	$(call handoff_step,fast,)
+	$(call handoff_step,shift,FUNC_SDC=$(SHIFT_SDC))
+	grep -h '^handoff' $(HANDOFF_DIR)/*.log
+	ls -l $(HANDOFF_DIR)
