@@ -34,7 +34,7 @@ signoff-early: $(FLOW_DIR)/3_place.def
 # the landing checks: sources, the flow through placement, equivalence,
 # early sign-off, the floorplan and scan targets and the project's own checks
 CI_STEPS := signoff-bench place eqcheck signoff-early check-floorplan check-floorplan-bad \
-  reset-check vt-mix scan-shift checks-fail-demo
+  reset-check vt-mix scan-shift checks-fail-demo check-clock-bad
 ci:
 	@passed=0; failed=0; \
 	for step in $(CI_STEPS); do \
@@ -52,10 +52,16 @@ ci:
 feed-points: $(FLOW_DIR)/6_final.def scripts/feed_points.py
 	python3 scripts/feed_points.py $(FLOW_DIR)/6_final.def signoff/feed_points.toml
 
-# the whole sign-off: the layout to GDS, the sign-off command, then the
-# project's own checks of what the command does not measure
+# the whole sign-off: the layout to GDS, the sign-off command, the project's
+# own checks of what the command does not measure, then the hand-off views;
+# the own checks run whatever the command's verdict, and either failure fails
+# SIGNOFF_FLAGS=--record renews runs/signoff.csv
+SIGNOFF_FLAGS ?=
 signoff: gds
 	$(MAKE) feed-points
-	signoff run $(CONFIG) -D build=$(BUILD)
-	$(MAKE) check-floorplan reset-check reset-check-netlist vt-mix
-	$(MAKE) scan-shift SCAN_NETLIST=$(FLOW_DIR)/6_final.v
+	signoff run $(CONFIG) -D build=$(BUILD) $(SIGNOFF_FLAGS) -j $(THREADS); verdict=$$?; \
+	  $(MAKE) check-floorplan check-clock reset-check reset-check-netlist; own=$$?; \
+	  $(MAKE) vt-mix PLACED_DEF=$(FLOW_DIR)/6_final.def || own=1; \
+	  $(MAKE) scan-shift SCAN_NETLIST=$(FLOW_DIR)/6_final.v || own=1; \
+	  $(MAKE) hand-off || own=1; \
+	  echo "signoff: command exit $$verdict, own checks and views exit $$own"; test $$verdict -eq 0 -a $$own -eq 0
