@@ -433,11 +433,19 @@ Routing layers and grid
 ~~~~~~~~~~~~~~~~~~~~~~~
 
 Signals and clocks route on M1 to M7. M8 and M9 carry power only. The
-grid uses M1 rails, M5 and M6 straps, and M8 (horizontal) and M9
+grid uses M1 and M2 rails, M5 and M6 straps, and M8 (horizontal) and M9
 (vertical) straps, which are the block's supply pins. The macros' M4
 supply pins are reached by M5 straps over the macros. The M8 and M9
 straps are 1.6 um wide, each rail with one every 10 um over the block and
 one every 5 um over the macro band (see Power and IR drop).
+
+Two rules of the kit's deck shape the vias. The M1 rail is joined to an
+M2 rail of the same width along its whole length, because a V1 cut whose
+M2 ends less than 5 nm past it needs 30 nm to the corner of any other V1
+cut, which a signal via next to a short rail via does not keep. The stacks
+from M5 to M8 have five rows of cuts at a 114 nm pitch, because M6 may be
+at most 640 nm wide and a stack as wide as the 1.6 um M8 strap leaves an
+M6 pad of 1.54 um.
 
 Clocking
 --------
