@@ -911,7 +911,7 @@ package tmu_model_pkg;
             continue;
           end
           if (state.waiting()) begin
-            if (example == "") example = $sformatf("expected %code", state.owed(log));
+            if (example == "") example = $sformatf("expected %s", state.owed(log));
             continue;
           end
         end
@@ -930,7 +930,7 @@ package tmu_model_pkg;
       end
       if (searched > widest) widest = searched;
       if (results.size() == 0) begin
-        failure = $sformatf("completion %code fits no order of operations; %code", describe(seen), example);
+        failure = $sformatf("completion %s fits no order of operations; %s", describe(seen), example);
         return 0;
       end
       states = merge(prune(results, headers, commands));
@@ -1022,7 +1022,7 @@ package tmu_model_pkg;
           return 0;
         end
         if (!state.idle()) begin
-          if (example == "") example = $sformatf("still expected %code", state.owed(log));
+          if (example == "") example = $sformatf("still expected %s", state.owed(log));
           continue;
         end
         successors(state, headers, commands, next);
@@ -1049,7 +1049,7 @@ package tmu_model_pkg;
       end
       if (searched > widest) widest = searched;
       if (results.size() == 0) begin
-        failure = $sformatf("block quiet but %code", example);
+        failure = $sformatf("block quiet but %s", example);
         return 0;
       end
       states = results;
@@ -1070,7 +1070,7 @@ package tmu_model_pkg;
         header_op h;
         h = log.headers[index];
         case (h.kind)
-          HEADER_MESSAGE: return $sformatf("H%0d %code %0h/%0h/%0h slot %0d at %0d", index, h.rendezvous ? "rdv" : "eager",
+          HEADER_MESSAGE: return $sformatf("H%0d %s %0h/%0h/%0h slot %0d at %0d", index, h.rendezvous ? "rdv" : "eager",
                                            h.context_id, h.source, h.tag, h.slot, h.accepted);
           HEADER_CONFIG: return $sformatf("H%0d config %0h at %0d", index, h.value, h.accepted);
           default: return $sformatf("H%0d error %0d at %0d", index, h.error, h.accepted);
@@ -1103,10 +1103,10 @@ package tmu_model_pkg;
       end
       if (states.size() != 0)
         foreach (states[0].entries[i])
-          $display("  stored %code %0d age %0d %code", states[0].entries[i].unexpected ? "message" : "receive", states[0].entries[i].id,
+          $display("  stored %s %0d age %0d %s", states[0].entries[i].unexpected ? "message" : "receive", states[0].entries[i].id,
                    states[0].age_low(states[0].entries[i]), states[0].entries[i].in_list ? "list" : "way");
-      for (int i = first_header; i < log.headers.size() && i < first_header + 24; i++) $display("  open %code", op_text(1, i));
-      for (int i = first_command; i < log.commands.size() && i < first_command + 24; i++) $display("  open %code", op_text(0, i));
+      for (int i = first_header; i < log.headers.size() && i < first_header + 24; i++) $display("  open %s", op_text(1, i));
+      for (int i = first_command; i < log.commands.size() && i < first_command + 24; i++) $display("  open %s", op_text(0, i));
       $display("  ring head header %0d, low credits at %0d, credits %0d", head_message, low_credit_cycle, credits_now);
     endfunction
 

@@ -3,10 +3,6 @@
 package tmu_bench_pkg;
   import tmu_model_pkg::*;
 
-  localparam int ITEM_MESSAGE = 0;
-  localparam int ITEM_CONFIG = 1;
-  localparam int ITEM_RAW = 2;
-
   localparam int COMMAND_ITEM_POST = 0;
   localparam int COMMAND_ITEM_RAW = 1;
   localparam int COMMAND_ITEM_RESUME = 2;
@@ -1170,12 +1166,26 @@ module tmu_tb;
     settle(where);
   endtask
 
-  task automatic wait_for(ref int counter, input int target, input string what, input int limit = 100000);
+  // pacing only, until the ports have been idle for a few cycles
+  task automatic pace(string where, int idle = 32);
     longint start;
     start = cycle;
-    while (counter < target) begin
+    while (!stimulus_done() || quiet < idle) begin
       @(negedge clk);
-      if (cycle - start > limit) fail($sformatf("timed out waiting for %s", what));
+      if (cycle - start > 200000) fail($sformatf("stimulus stuck at %s", where));
+    end
+  endtask
+
+  // a reserved-opcode command: its error completion shows that every command ahead of it has taken effect
+  task automatic command_fence(string where);
+    int fences;
+    longint start;
+    fences = error_seen[4];
+    start = cycle;
+    raw_command(command_beat(2, 0, 0, 16'hFFFD, 24'd0, 32'd0, 32'(commands_accepted)));
+    while (error_seen[4] == fences) begin
+      @(negedge clk);
+      if (cycle - start > 200000) fail($sformatf("no fence completion at %s", where));
     end
   endtask
 
@@ -1202,17 +1212,21 @@ module tmu_tb;
   endfunction
 
   // end of run: take every stored entry back through host mode and check the ring is empty
-  task automatic finish_run();
-    drain("end of stimulus");
-
-    // a header held by a refusal is stored after the accepted resume, so this may take more than one round
+  // take every stored entry back through host mode
+  // a header held by a refusal is stored after the accepted resume, so this may take more than one round
+  task automatic empty_block(string where);
     for (int round = 0; round < 4 && (board.stored_entries() != 0 || board.in_host_mode()); round++) begin
       send(config_item(8'd0, control_value(1)));
       if (board.stored_entries() == 0) send(rendezvous_item(16'hFFFE, 24'hFFFFFE, 32'hFFFFFFFE, 0));
       host_keep_returns = 1;
-      drain("final flush");
+      drain(where);
       host_keep_returns = 0;
     end
+  endtask
+
+  task automatic finish_run();
+    drain("end of stimulus");
+    empty_block("final flush");
     if (board.stored_entries() != 0) fail("entries still stored at the end");
     foreach (board.states[i])
       if (board.states[i].mode != MODE_NORMAL) fail("block still in host mode at the end");
@@ -1228,8 +1242,9 @@ module tmu_tb;
     $display("STATUS match %0d spilled %0d returned %0d accepted %0d refused %0d error %0d; errors 1-6: %0d %0d %0d %0d %0d %0d",
              status_seen[0], status_seen[1], status_seen[2], status_seen[3], status_seen[4], status_seen[5], error_seen[1],
              error_seen[2], error_seen[3], error_seen[4], error_seen[5], error_seen[6]);
-    $display("HOST entries %0d refusals %0d acceptances %0d matched by host %0d; model states at most %0d, widest search %0d",
-             host_mode_entries, refusals, acceptances, host_matched, most_states, board.widest);
+    $display("HOST entries %0d refusals %0d acceptances %0d matched by host %0d kept over a reset %0d", host_mode_entries, refusals,
+             acceptances, host_matched, receives_kept);
+    $display("MODEL states at most %0d, widest search %0d", most_states, board.widest);
   endfunction
 
   // counters the tests wait on
@@ -1615,6 +1630,171 @@ module tmu_tb;
     // the stored bins are taken by one receive each
     for (int b = 0; b < 200; b++) void'(post(context_id, 24'd9, tag_in_bin(context_id, 24'd9, b, 0)));
     drain("bins received");
+    empty_block("wildcard sections done");
+
+    list_pairs(16'h0620);
+    insert_races(16'h0630);
+    headers_ahead_of_sweeps(16'h0640);
+    wide_wildcard_keys(16'h0650);
+    wildcards_on_the_list(16'h0660);
+  endtask
+
+  // wildcard receives that take a message from the list, found by the sweep or arriving late, and a late message that
+  // finds neither its bin nor the list free
+  task automatic wildcards_on_the_list(bit [15:0] context_id);
+    int entries_before;
+
+    // three messages in one bin, the third in the list
+    for (int i = 0; i < 3; i++) send(rendezvous_item(context_id, 24'd3, tag_in_bin(context_id, 24'd3, 60, i), i));
+    drain("three messages in one bin");
+    for (int i = 0; i < 3; i++) void'(post(context_id, 24'd3, 32'd0, 0, 1));
+    drain("wildcards take a list message last");
+
+    // a long sweep, and a message for it whose bin is full
+    for (int b = 0; b < 64; b++) send(rendezvous_item(context_id, 24'd9, tag_in_bin(context_id, 24'd9, 4 * b + 1, 0), b));
+    for (int i = 0; i < 2; i++) send(rendezvous_item(context_id, 24'd9, tag_in_bin(context_id, 24'd9, 130, i), i));
+    drain("bins for a long sweep");
+    void'(post(context_id, 24'd4, 32'd0, 0, 1));
+    wait_count(COUNT_COMMANDS, commands_accepted + 1, "wildcard accepted");
+    wait_cycles(6);
+    send(rendezvous_item(context_id, 24'd4, tag_in_bin(context_id, 24'd4, 130, 0), 1));
+    drain("late message in the list");
+
+    // the same with one bin of receives for another context filling the list, so the late message is spilled
+    for (int i = 0; i < 2 + LIST_ENTRIES; i++) void'(post(context_id + 1, 24'd1, tag_in_bin(context_id + 1, 24'd1, 90, i)));
+    drain("list full of receives");
+    entries_before = host_mode_entries;
+    void'(post(context_id, 24'd4, 32'd0, 0, 1));
+    wait_count(COUNT_COMMANDS, commands_accepted + 1, "wildcard accepted");
+    wait_cycles(6);
+    send(rendezvous_item(context_id, 24'd4, tag_in_bin(context_id, 24'd4, 130, 1), 2));
+    drain("late message with no room");
+    expect_at_least(host_mode_entries, entries_before + 1, "host mode by a late message with no room");
+  endtask
+
+  // the older of two matching receives in the list wins, for every ordered pair of list entries
+  // the list is kept full of any-tag receives with distinct sources, and each new receive takes the entry just freed
+  task automatic list_pairs(bit [15:0] context_id);
+    bit [23:0] sources[LIST_ENTRIES];
+    int fresh;
+    fresh = 256;
+    for (int i = 0; i < LIST_ENTRIES; i++) begin
+      sources[i] = 24'(fresh++);
+      void'(post(context_id, sources[i], 32'd0, 0, 1));
+    end
+    command_fence("list filled");
+    for (int older = 0; older < LIST_ENTRIES; older++)
+      for (int newer = 0; newer < LIST_ENTRIES; newer++)
+        if (newer != older) begin
+          send(rendezvous_item(context_id, sources[newer], 32'(fresh), 0));
+          pace("list entry taken");
+          void'(post(context_id, sources[older], 32'd0, 0, 1));
+          command_fence("list entry refilled with an older entry's source");
+          send(rendezvous_item(context_id, sources[older], 32'(fresh), 1));
+          pace("older of two list entries taken");
+          sources[newer] = sources[older];
+          sources[older] = 24'(fresh++);
+          void'(post(context_id, sources[older], 32'd0, 0, 1));
+          command_fence("list refilled");
+        end
+    for (int i = 0; i < LIST_ENTRIES; i++) send(rendezvous_item(context_id, sources[i], 32'(i), 2));
+    drain("list pairs");
+  endtask
+
+  // an any-source receive and its header offered at every spacing, so that the header's list search meets the receive's
+  // store in the list
+  task automatic insert_races(bit [15:0] context_id);
+    for (int any_tag = 0; any_tag < 2; any_tag++)
+      for (int lead = -3; lead <= 16; lead++) begin
+        bit [31:0] tag;
+        parser_item item;
+        tag = 32'h7100 + 32'(lead + 8);
+        item = rendezvous_item(context_id, 24'(rng.next()), tag, lead + 8);
+        if (lead < 0) begin
+          send(item);
+          wait_cycles(-lead);
+          void'(post(context_id, 24'd0, tag, 1, any_tag[0]));
+        end else begin
+          void'(post(context_id, 24'd0, tag, 1, any_tag[0]));
+          wait_cycles(lead);
+          send(item);
+        end
+        pace("insert race");
+      end
+    drain("insert races");
+  endtask
+
+  // a message stored by the operation just ahead of a wildcard receive, in every bin group below that of a second
+  // stored message which the sweep meets first
+  task automatic headers_ahead_of_sweeps(bit [15:0] context_id);
+    bit [31:0] other_tag;
+    other_tag = tag_in_bin(context_id, 24'd8, 250, 0);
+    send(rendezvous_item(context_id, 24'd8, other_tag, 0));
+    drain("message in the last bin group");
+    for (int k = 0; k < 32; k++) begin
+      bit [31:0] tag;
+      int lead;
+      tag = tag_in_bin(context_id, 24'd7, 7 * k + 3, k % 3);
+      lead = k % 16 - 4;
+      if (lead < 0) begin
+        void'(post(context_id, 24'd7, 32'd0, 0, 1));
+        wait_cycles(-lead);
+        send(rendezvous_item(context_id, 24'd7, tag, k));
+      end else begin
+        send((k % 2 == 0) ? rendezvous_item(context_id, 24'd7, tag, k) : eager_item(context_id, 24'd7, tag, 64 * (k % 4), k));
+        wait_cycles(lead);
+        void'(post(context_id, 24'd7, 32'd0, 0, 1));
+      end
+      pace("header ahead of a sweep");
+    end
+    void'(post(context_id, 24'd8, other_tag));
+    drain("headers ahead of sweeps");
+  endtask
+
+  // wildcard keys that differ from stored keys only in high source or tag bits
+  task automatic wide_wildcard_keys(bit [15:0] context_id);
+    bit [23:0] sources[6];
+    bit [31:0] tags[6];
+    bit [23:0] source;
+    bit [31:0] tag;
+    sources = '{24'h000005, 24'h020005, 24'h800005, 24'hFE0005, 24'h7FFFFF, 24'hFFFFFF};
+    tags = '{32'h0000_0022, 32'h8000_0022, 32'h0002_0022, 32'hFFFF_0022, 32'h7FFF_FFFF, 32'hFFFF_FFFF};
+
+    // stored messages first, then any-tag and any-source receives in another order
+    for (int i = 0; i < 6; i++) send(rendezvous_item(context_id, sources[i], 32'h11, i));
+    for (int i = 0; i < 6; i++) send(eager_item(context_id, 24'h33, tags[i], 20 + i, i));
+    drain("messages for wide wildcard keys");
+    for (int i = 5; i >= 0; i--) begin
+      void'(post(context_id, sources[(i + 3) % 6], 32'd0, 0, 1));
+      void'(post(context_id, 24'd0, tags[(i + 1) % 6], 1, 0));
+    end
+    drain("wide wildcard keys against stored messages");
+
+    // receives first, six at a time to stay within the list, then their messages
+    for (int i = 0; i < 6; i++) void'(post(context_id, sources[i], 32'd0, 0, 1));
+    drain("any-tag receives posted");
+    for (int i = 0; i < 6; i++) send(rendezvous_item(context_id, sources[(i + 2) % 6], 32'(rng.next()), i));
+    drain("messages for any-tag receives");
+    for (int i = 0; i < 6; i++) void'(post(context_id, 24'd0, tags[i], 1, 0));
+    drain("any-source receives posted");
+    for (int i = 0; i < 6; i++) send(rendezvous_item(context_id, 24'(rng.next()), tags[(i + 5) % 6], i));
+    drain("messages for any-source receives");
+
+    // random keys, each behind an older decoy one source or tag bit away
+    for (int i = 0; i < 16; i++) begin
+      bit [23:0] decoy_source;
+      bit [31:0] decoy_tag;
+      source = 24'(rng.next());
+      tag = 32'(rng.next());
+      decoy_source = (i % 2 == 0) ? source ^ (24'd1 << rng.range(0, 23)) : source;
+      decoy_tag = (i % 2 == 0) ? tag : tag ^ (32'd1 << rng.range(0, 31));
+      send(rendezvous_item(context_id, decoy_source, decoy_tag, i));
+      send(rendezvous_item(context_id, source, tag, i));
+      if (i % 2 == 0) void'(post(context_id, source, 32'd0, 0, 1));
+      else void'(post(context_id, 24'd0, tag, 1, 0));
+      void'(post(context_id, decoy_source, decoy_tag));
+    end
+    drain("random wide wildcard keys");
   endtask
 
   // host mode by a full bin and list, flush, refused then accepted resume
@@ -1751,11 +1931,12 @@ module tmu_tb;
 
   task automatic test_host_age();
     set_stalls(0, 0, 0, 100, 100);
-    age_run(16'h0900, 17000, 32, "age limit 14");
+    // stores beyond the limit give every bin its read within AGE_SCAN_OPS operations
+    age_run(16'h0900, 16384 + AGE_SCAN_OPS / 2 + 64, 32, "age limit 14");
     write_age_limit(5);
-    age_run(16'h0910, 100, 8, "age limit 5");
+    age_run(16'h0910, 32 + AGE_SCAN_OPS / 2 + 64, 8, "age limit 5");
     write_age_limit(2);
-    age_run(16'h0920, 100, 4, "age limit 2, acting as 4");
+    age_run(16'h0920, 16 + AGE_SCAN_OPS / 2 + 64, 4, "age limit 2, acting as 4");
     write_age_limit(14);
     for (int i = 0; i < 4; i++) begin
       void'(post(16'h0930, 24'd1, 32'(i)));
@@ -1873,6 +2054,12 @@ module tmu_tb;
     for (int i = 0; i < 3; i++) send(rendezvous_item(16'h0C11, 24'd1, tag_in_bin(16'h0C11, 24'd1, i, 0), i));
     write_age_limit(4);
     for (int i = 3; i < 20; i++) send(rendezvous_item(16'h0C11, 24'd1, tag_in_bin(16'h0C11, 24'd1, i, 0), i));
+
+    // matched pairs keep operations going until the old receive's bin is read
+    for (int i = 0; i < AGE_SCAN_OPS / 2 + 32; i++) begin
+      void'(post(16'h0C12, 24'(i % 4), tag_in_bin(16'h0C12, 24'(i % 4), i % 256, 0)));
+      send(rendezvous_item(16'h0C12, 24'(i % 4), tag_in_bin(16'h0C12, 24'(i % 4), i % 256, 0), i));
+    end
     drain("age_limit lowered below a live age");
     expect_at_least(host_mode_entries, 2, "host mode by a lowered age_limit");
     write_age_limit(14);
@@ -1889,6 +2076,41 @@ module tmu_tb;
     drain("bad headers among matches");
     expect_at_least(error_seen[3], 1, "reserved kind errors");
     expect_at_least(error_seen[5], 2, "config address errors");
+
+    headers_only_after_age_limit(16'h0C30);
+  endtask
+
+  // a receive over a lowered age_limit while only headers for other bins follow
+  // every bin is read within 512 operations of any kind, so host mode must still start
+  // the 512 younger receives keep their ages under 2**9, and two of them go to the list
+  task automatic headers_only_after_age_limit(bit [15:0] context_id);
+    int old_bin;
+    int entries_before;
+    bit [31:0] tags[$];
+    bit [23:0] sources[$];
+    empty_block("ahead of the header-only age run");
+    entries_before = host_mode_entries;
+    old_bin = 77;
+    void'(post(context_id, 24'd1, tag_in_bin(context_id, 24'd1, old_bin, 0)));
+    for (int k = 0; k < 512; k++) begin
+      int bin;
+      bin = k % 255;
+      if (bin >= old_bin) bin++;
+      sources.push_back(24'(2 + k % 3));
+      tags.push_back(tag_in_bin(context_id + 1, sources[k], bin, k / 255));
+      void'(post(context_id + 1, sources[k], tags[k]));
+    end
+    drain("receives ahead of the header-only age run");
+
+    write_age_limit(9);
+    foreach (tags[k]) send(rendezvous_item(context_id + 1, sources[k], tags[k], k));
+    for (int k = 0; k < 8; k++)
+      send(rendezvous_item(context_id + 2, 24'd1, tag_in_bin(context_id + 2, 24'd1, (old_bin + 1 + k) % 256, 0), k));
+    host_keep_returns = 1;
+    drain("header-only age run");
+    host_keep_returns = 0;
+    expect_at_least(host_mode_entries, entries_before + 1, "host mode by an age seen with only headers issued");
+    write_age_limit(14);
   endtask
 
   task automatic test_errors();
@@ -2045,12 +2267,12 @@ module tmu_tb;
     low_streak = 0;
   endfunction
 
-  // watchdog, one per run
+  // watchdog, one per run, in cycles of the nominal period
   initial begin
     int limit;
     if (!$value$plusargs("watchdog_cycles=%d", limit)) limit = 2000000;
-    #(limit * 1.0 * 1.06667);
-    fail("watchdog");
+    #(limit * 1.06667);
+    fail($sformatf("watchdog after %0d cycles", limit));
   end
 
   initial begin
