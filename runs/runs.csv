@@ -16,3 +16,4 @@ signoff-02,2026-12-20,7053689,signoff,84.9,0.0,5.2,0,677,11797
 route-04,2026-12-20,686c267,finish,145.1,0.0,5.7,0,0,11740
 signoff-03,2026-12-21,75c9c78,signoff,152.4,0.0,4.6,0,0,11747
 mutants-01,2026-12-21,bd110f7,bench,-,-,-,-,-,-
+signoff-04,2026-12-21,4535d2d,signoff,152.4,0.0,4.6,0,0,11747
