@@ -22,7 +22,7 @@ LIB_LIST := $(subst $(space),$(comma)$(space),$(strip $(foreach lib,$(SLOW_LIBS)
 # runs a step into its log; on failure the log's end is shown
 run_logged = $(1) > $(2) 2>&1 || { tail -40 $(2); exit 1; }
 
-.PHONY: synth floorplan pdn place eqcheck ir
+.PHONY: synth floorplan pdn place equivalence eqcheck tools-installed ir
 
 synth: $(SYNTH_DIR)/tmu.v
 SOURCES_synth = tools/synth.tcl $(RTL_FILES) $(FUNC_SDC)
@@ -56,7 +56,7 @@ $(FLOW_DIR)/3_place.v: $(FLOW_DIR)/3_place.def
 
 # equivalence of the placed netlist with the RTL, scan held off
 # the checker refuses links and inputs in its own folder, so it runs in the real folder on copies one level down
-eqcheck: $(EQCHECK_DIR)/pass
+equivalence eqcheck: $(EQCHECK_DIR)/pass
 SOURCES_eqcheck = $(RTL_FILES)
 $(EQCHECK_DIR)/pass: $(FLOW_DIR)/3_place.v $(SYNTH_DIR)/tmu.v $(call sources,eqcheck)
 	rm -rf $(EQCHECK_DIR) && mkdir -p $(EQCHECK_DIR)/in
@@ -92,3 +92,9 @@ $(FLOW_DIR)/ir.log: $(FLOW_DIR)/3_place.def $(call sources,ir)
 	  laypnr -threads $(THREADS) -exit flow/ir.tcl,$@.tmp)
 	mv $@.tmp $@
 	grep -E '^(Net|Supply voltage|Worstcase IR drop|Percentage drop)' $@
+
+# the tools that come with the machine
+tools-installed:
+	@for tool in gatesyn laypnr poppy eqcheck; do \
+	  command -v $$tool > /dev/null || { echo "$$tool is not installed"; exit 1; }; \
+	done
