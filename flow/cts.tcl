@@ -1,5 +1,6 @@
 source [file join [file dirname [info script]] setup.tcl]
 source [file join [file dirname [info script]] reports.tcl]
+source [file join [file dirname [info script]] scan.tcl]
 set db [ord::get_db]
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
@@ -21,7 +22,7 @@ if {[info exists ::env(CTS_STEP)] && $::env(CTS_STEP) eq "shift"} {
   estimate_parasitics -placement
   puts [format "cts_shift: before repair, hold %.1f ps at SS, %.1f ps at FF" \
     [worst_slack -min -corner slow] [worst_slack -min -corner fast]]
-  repair_timing -hold -hold_margin $shift_hold_margin -max_buffer_percent $hold_buffer_share
+  repair_hold -hold_margin $shift_hold_margin -max_buffer_percent $hold_buffer_share
 
   # the scan inputs get a wider margin, added before their first flop, because only this mode checks their hold and
   # the routed tree moves them by 20 ps and more
@@ -50,13 +51,21 @@ if {[info exists ::env(CTS_STEP)] && $::env(CTS_STEP) eq "shift"} {
 
 # a buffer at the pin of every port that meets anything but a buffer or an inverter
 # clk is left to the trees, whose root buffers it will feed, and scan_en is held in every mode
-set port_master [$db findMaster $port_buffer]
+# an input that loads one register gets a delay cell, because its minimum delay of 0 ps from the mean arrival,
+# with the derates, leaves the register about 40 ps short of hold at FF
 set port_buffers 0
+set delayed_inputs 0
 foreach bterm [$block getBTerms] {
   set net [$bterm getNet]
   if {[$bterm getName] in {clk scan_en} || $net eq "NULL" || [$bterm getSigType] in {POWER GROUND}} continue
   set loads [lmap iterm [$net getITerms] { [[$iterm getInst] getMaster] getName }]
   if {[llength $loads] && [llength [lsearch -all -inline -not -regexp $loads {^(BUF|INV)}]] == 0} continue
+  set port_master [$db findMaster $port_buffer]
+  if {[$bterm getIoType] eq "INPUT" && [$bterm getName] ni $asynchronous_inputs
+      && [llength $loads] == 1 && [string match SDFH* [lindex $loads 0]]} {
+    set port_master [$db findMaster $input_port_buffer]
+    incr delayed_inputs
+  }
   set buffer [odb::dbInst_create $block $port_master port_buffer_$port_buffers]
   # the port keeps a net of its own name, or a netlist written from the layout joins the two nets
   $net rename port_net_$port_buffers
@@ -80,7 +89,7 @@ foreach bterm [$block getBTerms] {
 }
 detailed_placement
 global_connect
-puts "cts: $port_buffers port buffers added"
+puts "cts: $port_buffers port buffers added, $delayed_inputs of them delay cells"
 
 # clock wires on M5 for the tree's estimates
 set_wire_rc -clock -layer $clock_wire_layer
@@ -204,13 +213,16 @@ if {$offset < $offset_least} {
 if {$mean_fast - $earliest > $offset_most} {
   puts [format "cts: the earliest SRAM clock is %.1f ps ahead of the register mean at FF" [expr {$mean_fast - $earliest}]]
 }
-set_dont_touch [get_cells {sram_clock_* clock_delay_* port_buffer_*}]
-set_dont_touch [get_nets {sram_clock_* clock_delay_*}]
-
 # port budgets follow the tree
 read_sdc $::env(FUNC_SDC)
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
+
+# scan chains in clock order
+scan_restitch_by_leaf
+estimate_parasitics -placement
+set_dont_touch [get_cells {sram_clock_* clock_delay_* port_buffer_*}]
+set_dont_touch [get_nets {sram_clock_* clock_delay_*}]
 report_clock_plan cts_tree $build/4_cts_tree_clock.rpt
 puts [format "cts: after the tree, setup %.1f ps at SS, hold %.1f ps at FF, setup TNS %.1f ps" \
   [worst_slack -max -corner slow] [worst_slack -min -corner fast] [total_negative_slack -max]]
@@ -220,7 +232,7 @@ write_def $build/4_cts_tree.def
 
 # setup at SS, then hold at FF
 repair_timing -setup -setup_margin $setup_margin
-repair_timing -hold -hold_margin $hold_margin -max_buffer_percent $hold_buffer_share
+repair_hold -hold_margin $hold_margin -max_buffer_percent $hold_buffer_share
 detailed_placement
 global_connect
 check_supply_pins cts

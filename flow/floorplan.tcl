@@ -36,14 +36,17 @@ foreach library [$db getLibs] {
 }
 set row_height [expr {double([$site_db getHeight]) / $dbu}]
 set site_width [expr {double([$site_db getWidth]) / $dbu}]
-set core_area [expr {($cell_area + $macro_area) / $utilisation}]
+lassign $die_size die_width die_height
+set core_width [expr {$die_width - 2 * $core_margin}]
+set core_height [expr {$die_height - 2 * $core_margin}]
+if {abs($core_height / $row_height - round($core_height / $row_height)) > 1e-6
+    || abs($core_width / $site_width - round($core_width / $site_width)) > 1e-6} {
+  error "floorplan: the core of $core_width x $core_height um is not whole rows and sites"
+}
 set band_width [expr {[llength $macro_pairs] * (2 * $macro_width + $channel) + ([llength $macro_pairs] - 2) * $pair_gap}]
-set least_width [expr {ceil(($band_width + $clock_gap_min) / $site_width) * $site_width}]
-set core_width [expr {max(sqrt($core_area * $aspect), $least_width)}]
-set core_height [expr {round($core_area / $core_width / $row_height) * $row_height}]
-set core_width [expr {max(round($core_area / $core_height / $site_width) * $site_width, $least_width)}]
-set die_width [expr {$core_width + 2 * $core_margin}]
-set die_height [expr {$core_height + 2 * $core_margin}]
+if {$core_width < $band_width + $clock_gap_min} {
+  error "floorplan: the core is narrower than the SRAM band and the clock gap"
+}
 initialize_floorplan -site $site \
   -die_area [list 0 0 $die_width $die_height] \
   -core_area [list $core_margin $core_margin [expr {$core_margin + $core_width}] [expr {$core_margin + $core_height}]]
@@ -185,6 +188,6 @@ foreach inst [$block getInsts] {
   set master [$inst getMaster]
   set placeable [expr {$placeable + double([$master getWidth]) * [$master getHeight] / $dbu / $dbu}]
 }
-puts [format "floorplan: utilisation %.1f%%" [expr {100 * $placeable / ($core_width * $core_height)}]]
+puts [format "floorplan: utilisation %.1f%% with %.0f um2 of cells and macros" [expr {100 * $placeable / ($core_width * $core_height)}] $placeable]
 
 write_def $build/1_floorplan.def

@@ -5,25 +5,6 @@ set block [ord::get_db_block]
 # port registers along the pin field
 # each north port is registered next to its pin, so the flops that load an input or drive an output,
 # through port buffers and the inverter behind a QN-only flop at most, are held to a band under the pins
-proc port_flops {net direction} {
-  set found {}
-  foreach iterm [$net getITerms] {
-    set inst [$iterm getInst]
-    set master [[$inst getMaster] getName]
-    if {$direction eq "input" && [$iterm isInputSignal] || $direction eq "output" && [$iterm isOutputSignal]} {
-      if {[string match SDFH* $master]} {
-        lappend found $inst
-      } elseif {[regexp {^(BUF|INV)} $master]} {
-        foreach other [$inst getITerms] {
-          if {[$other getNet] ne "NULL" && [$other getNet] ne $net && [$other getSigType] eq "SIGNAL"} {
-            lappend found {*}[port_flops [$other getNet] $direction]
-          }
-        }
-      }
-    }
-  }
-  return $found
-}
 set die [$block getDieArea]
 set dbu [$block getDbUnitsPerMicron]
 set port_registers {}

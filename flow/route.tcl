@@ -56,7 +56,7 @@ if {$step eq "global"} {
 
   # repair on global routes, then route the changed nets again
   repair_timing -setup -setup_margin $setup_margin
-  repair_timing -hold -hold_margin $hold_margin -max_buffer_percent $hold_buffer_share
+  repair_hold -hold_margin $hold_margin -max_buffer_percent $hold_buffer_share
   detailed_placement
   global_connect
   check_supply_pins groute

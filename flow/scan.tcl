@@ -147,3 +147,159 @@ proc scan_stitch {} {
   }
   puts "scan: $count flops in $scan_chains chains of [expr {$count / $scan_chains}] to [expr {($count + $scan_chains - 1) / $scan_chains}]"
 }
+
+# the scan inputs that follow a net through buffers
+proc scan_loads {net} {
+  set found {}
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal]} continue
+    set inst [$iterm getInst]
+    set master [[$inst getMaster] getName]
+    if {[string match SDFH* $master] && [[$iterm getMTerm] getName] eq "SI"} {
+      lappend found $iterm
+    } elseif {[regexp {^(BUF|INV|HB)} $master]} {
+      lappend found {*}[scan_loads [[$inst findITerm Y] getNet]]
+    }
+  }
+  return $found
+}
+
+# the chains as stitched, each from the net that its scan input port drives
+proc scan_chains_as_built {} {
+  global scan_chains
+  set block [ord::get_db_block]
+  set chains {}
+  for {set chain 0} {$chain < $scan_chains} {incr chain} {
+    set net [[$block findBTerm "scan_in\[$chain\]"] getNet]
+    set flops {}
+    while 1 {
+      set loads [scan_loads $net]
+      if {[llength $loads] == 0} break
+      if {[llength $loads] > 1} {
+        error "scan: chain $chain forks after [llength $flops] flops"
+      }
+      set inst [[lindex $loads 0] getInst]
+      lappend flops $inst
+      set net [[$inst findITerm QN] getNet]
+    }
+    lappend chains $flops
+  }
+  return $chains
+}
+
+# the pin or port that takes a chain's end, where the scan output port's own buffers meet the last flop's net
+proc scan_end {chain} {
+  set bterm [[ord::get_db_block] findBTerm "scan_out\[$chain\]"]
+  set end $bterm
+  set net [$bterm getNet]
+  while 1 {
+    set driver NULL
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver $iterm
+      }
+    }
+    if {$driver eq "NULL"} {
+      error "scan: scan_out\[$chain\] has no driver"
+    }
+    set inst [$driver getInst]
+    set loads [llength [lmap iterm [$net getITerms] { expr {[$iterm isInputSignal] ? 1 : [continue]} }]]
+    if {![regexp {^(BUF|HB)} [[$inst getMaster] getName]] || $loads + [llength [$net getBTerms]] != 1} {
+      return $end
+    }
+    set end [$inst findITerm A]
+    set net [$end getNet]
+  }
+}
+
+# restitch after the tree: each chain keeps its flops, and runs through them one clock leaf at a time, so that
+# only the links between leaves lack the clock path that the two flops share; the leaves follow the strip north on
+# its west half and back south on its east half
+proc scan_restitch_by_leaf {} {
+  global synchroniser_first_stage
+  set block [ord::get_db_block]
+  set chains [scan_chains_as_built]
+  set links 0
+  set crossings 0
+  set chain 0
+  foreach flops $chains {
+    # the source of the chain and the pin that takes its end
+    set first_pin [lindex [scan_loads [[$block findBTerm "scan_in\[$chain\]"] getNet]] 0]
+    set source [$first_pin getNet]
+    set end [scan_end $chain]
+
+    set leaves {}
+    set xs {}
+    foreach inst $flops {
+      dict lappend leaves [[[$inst findITerm CLK] getNet] getName] $inst
+      lappend xs [lindex [$inst getLocation] 0]
+    }
+    set middle [lindex [lsort -integer $xs] [expr {[llength $xs] / 2}]]
+    set west {}
+    set east {}
+    dict for {leaf members} $leaves {
+      set x 0.0
+      set y 0.0
+      foreach inst $members {
+        lassign [$inst getLocation] ix iy
+        set x [expr {$x + $ix}]
+        set y [expr {$y + $iy}]
+      }
+      set x [expr {$x / [llength $members]}]
+      set y [expr {$y / [llength $members]}]
+      set members [lsort -integer -index 1 [lmap inst $members { list $inst [lindex [$inst getLocation] 1] }]]
+      if {$x < $middle} {
+        lappend west [list [lmap item $members { lindex $item 0 }] $y]
+      } else {
+        lappend east [list [lmap item [lreverse $members] { lindex $item 0 }] $y]
+      }
+    }
+    set order {}
+    foreach leaf [concat [lsort -real -index 1 $west] [lsort -real -decreasing -index 1 $east]] {
+      lappend order {*}[lindex $leaf 0]
+    }
+    incr crossings [expr {[dict size $leaves] - 1}]
+
+    # the scan output must not hang on a synchroniser's first stage
+    set tail [expr {[llength $order] - 1}]
+    while {$tail >= 0 && [string match $synchroniser_first_stage [[lindex $order $tail] getName]]} {
+      incr tail -1
+    }
+    if {$tail != [llength $order] - 1} {
+      set moved [lindex $order $tail]
+      set order [lreplace $order $tail $tail]
+      lappend order $moved
+    }
+
+    # rewire every scan input, then the end
+    foreach inst $order {
+      set pin [$inst findITerm SI]
+      $pin disconnect
+      $pin connect $source
+      set source [[$inst findITerm QN] getNet]
+      incr links
+    }
+    $end disconnect
+    $end connect $source
+    incr chain
+  }
+
+  # buffers that fed only scan inputs are left without loads
+  set removed 0
+  set again 1
+  while {$again} {
+    set again 0
+    foreach inst [$block getInsts] {
+      if {![string match BUF* [[$inst getMaster] getName]] || [$inst isDoNotTouch]} continue
+      set net [[$inst findITerm Y] getNet]
+      if {$net ne "NULL" && ([llength [$net getBTerms]] || [llength [lmap iterm [$net getITerms] { expr {[$iterm isInputSignal] ? 1 : [continue]} }]])} continue
+      odb::dbInst_destroy $inst
+      if {$net ne "NULL"} {
+        odb::dbNet_destroy $net
+      }
+      incr removed
+      set again 1
+    }
+  }
+  puts "scan: $links links restitched leaf by leaf, $crossings between leaves, $removed unloaded buffers removed"
+}

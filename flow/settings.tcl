@@ -10,8 +10,8 @@ set site asap7sc7p5t
 set dont_use {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4* DFFLQ* DFFASRHQN* DHL* DLL* ICGx2* ICGx3* ICGx4* ICGx5* ICGx6* ICGx8*}
 
 # floorplan
-set utilisation 0.46
-set aspect 1.8
+# the outline is frozen at the size that the frozen netlist gave at 46% and 1.8:1
+set die_size {325.566 181.71}
 set core_margin 1.08
 set channel 12.0
 set pair_gap 2.0
@@ -44,6 +44,7 @@ set north_interfaces {
   {dlv_ {data 512} last valid ready}
 }
 set south_ports {clk rst_n scan_en}
+set asynchronous_inputs {rst_n}
 
 # power grid
 set rail_width 0.018
@@ -93,6 +94,8 @@ set hold_buffer_share 20
 set shift_hold_margin 5
 set scan_in_hold_margin 35
 set port_buffer BUFx2_ASAP7_75t_L
+set input_port_buffer HB4xp67_ASAP7_75t_L
+set hold_cells HB*xp67_ASAP7*
 
 # global and detailed routing
 set routing_adjustment 0.25

@@ -67,3 +67,32 @@ lassign $m8_m9_resistance m8 m9
 set_layer_rc -layer M8 -resistance $m8
 set_layer_rc -layer M9 -resistance $m9
 set_dont_use $dont_use
+
+# hold repair may use the delay cells, which no other repair should take for a buffer
+proc repair_hold {args} {
+  global hold_cells
+  unset_dont_use $hold_cells
+  repair_timing -hold {*}$args
+  set_dont_use $hold_cells
+}
+
+# the registers behind a port, through port buffers and the inverter behind a QN-only flop at most
+proc port_flops {net direction} {
+  set found {}
+  foreach iterm [$net getITerms] {
+    set inst [$iterm getInst]
+    set master [[$inst getMaster] getName]
+    if {$direction eq "input" && [$iterm isInputSignal] || $direction eq "output" && [$iterm isOutputSignal]} {
+      if {[string match SDFH* $master]} {
+        lappend found $inst
+      } elseif {[regexp {^(BUF|INV)} $master]} {
+        foreach other [$inst getITerms] {
+          if {[$other getNet] ne "NULL" && [$other getNet] ne $net && [$other getSigType] eq "SIGNAL"} {
+            lappend found {*}[port_flops [$other getNet] $direction]
+          }
+        }
+      }
+    }
+  }
+  return $found
+}

@@ -28,6 +28,8 @@ proc um {value} {
 set target_utilisation 46.0
 set utilisation_tolerance 2.0
 set target_aspect 1.8
+set frozen_die {325.566 181.71}
+set die_area_goal 59160
 set aspect_tolerance 0.1
 set channel_range {10.0 14.0}
 set target_chains 16
@@ -43,8 +45,7 @@ set frozen_interfaces {
 set south_names {clk rst_n scan_en}
 
 # flow settings
-verdict [expr {$utilisation == $target_utilisation / 100 && $aspect == $target_aspect}] \
-  "settings: utilisation $utilisation and aspect $aspect"
+verdict [expr {$die_size eq $frozen_die}] "settings: die $die_size um, the frozen outline $frozen_die"
 verdict [expr {$scan_chains == $target_chains}] "settings: $scan_chains scan chains"
 verdict [expr {$macro_halo > 0}] "settings: macro keep-out $macro_halo um"
 set top_signal [lindex [split $signal_layers -] end]
@@ -57,6 +58,11 @@ set width [um [$die dx]]
 set height [um [$die dy]]
 verdict [expr {abs($width / $height - $target_aspect) <= $aspect_tolerance}] \
   [format "outline %.2f x %.2f um, aspect %.2f, north the long edge" $width $height [expr {$width / $height}]]
+lassign $frozen_die frozen_width frozen_height
+verdict [expr {abs($width - $frozen_width) < 0.001 && abs($height - $frozen_height) < 0.001
+  && abs([um [$core dx]] - $frozen_width + 2 * $core_margin) < 0.001 && abs([um [$core dy]] - $frozen_height + 2 * $core_margin) < 0.001}] \
+  [format "outline frozen: die %.3f x %.3f um, core %.3f x %.3f um" $width $height [um [$core dx]] [um [$core dy]]]
+verdict [expr {$width * $height <= $die_area_goal}] [format "die area %.0f um2, at most %.0f" [expr {$width * $height}] $die_area_goal]
 
 # utilisation at the floorplan, from the components of its DEF
 set masters {}
@@ -194,6 +200,13 @@ set file [open $::env(PIN_ORDER)]
 set written [lmap line [split [string trim [read $file]] \n] { expr {[lindex $line 0] eq "north" ? [lindex $line 1] : [continue]} }]
 close $file
 verdict [expr {$written eq $north_order}] "as-built pin order file agrees with the layout"
+set file [open $::env(PIN_ORDER_COMMITTED)]
+set committed [lmap line [split [string trim [read $file]] \n] { expr {[string match #* $line] ? [continue] : $line} }]
+close $file
+set file [open $::env(PIN_ORDER)]
+set built [split [string trim [read $file]] \n]
+close $file
+verdict [expr {$committed eq $built}] "committed pin order equals the as-built one ([llength $committed] pins)"
 
 # scan chains, traced from each scan_in through buffers and inverters to a scan_out
 proc readers {net pin} {

@@ -93,3 +93,8 @@ min = 479.9
 [[goal]]
 figure = "bench_header_latency_cycles"   # header accepted to completion valid, no contention
 max = 8
+
+# outline at RTL freeze: cells and macros of the frozen netlist at 46% of the core, 1.8:1
+[[goal]]
+figure = "die_area_um2"                  # die 325.57 x 181.71 um, core 323.41 x 179.55 um
+max = 59160

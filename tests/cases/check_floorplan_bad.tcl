@@ -1,8 +1,9 @@
 set block [ord::get_db_block]
 set die [$block getDieArea]
 
-# settings that let signals onto the supply layers
+# settings that let signals onto the supply layers, and an outline off the frozen one
 set signal_layers M2-M9
+set die_size {330.00 181.71}
 
 # a macro turned so that its pins face away from the channel
 set macro [$block findInst {u_match_engine.u_prq.g_way\[0\].u_sram.u_macro}]
