@@ -17,8 +17,8 @@ layout_logged = $(1) > $(2) 2>&1 || { tail -40 $(2); exit 1; }
 
 # under the top Makefile a stage follows the checksums of its sources, alone it follows their dates
 layout_sources = $(if $(value sources),$(call sources,$(1)),$(SOURCES_$(1)))
-SOURCES_cts = flow/cts.tcl $(LAYOUT_COMMON)
-SOURCES_cts_shift = flow/cts.tcl $(LAYOUT_COMMON) $(SHIFT_SDC)
+SOURCES_cts = flow/cts.tcl flow/scan.tcl $(LAYOUT_COMMON)
+SOURCES_cts_shift = flow/cts.tcl flow/scan.tcl $(LAYOUT_COMMON) $(SHIFT_SDC)
 SOURCES_groute = flow/route.tcl $(LAYOUT_COMMON)
 SOURCES_route = flow/route.tcl $(LAYOUT_COMMON)
 SOURCES_finish = flow/finish.tcl flow/picture.tcl $(LAYOUT_COMMON)
