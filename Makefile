@@ -16,6 +16,7 @@ $(BUILD)/sums/%.md5: FORCE
 
 include tools/tmu.mk
 include flow/flow.mk
+include flow/pictures.mk
 include tools/checks.mk
 include tools/layout.mk
 
