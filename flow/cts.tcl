@@ -51,8 +51,8 @@ if {[info exists ::env(CTS_STEP)] && $::env(CTS_STEP) eq "shift"} {
 
 # a buffer at the pin of every port that meets anything but a buffer or an inverter
 # clk is left to the trees, whose root buffers it will feed, and scan_en is held in every mode
-# an input that loads one register gets a delay cell, because its minimum delay of 0 ps from the mean arrival,
-# with the derates, leaves the register about 40 ps short of hold at FF
+# a north input that loads one register gets a delay cell, because its minimum delay of 0 ps from the mean arrival,
+# with the derates, leaves the register about 40 ps short of hold at FF; the south inputs run far and keep a buffer
 set port_buffers 0
 set delayed_inputs 0
 foreach bterm [$block getBTerms] {
@@ -61,7 +61,8 @@ foreach bterm [$block getBTerms] {
   set loads [lmap iterm [$net getITerms] { [[$iterm getInst] getMaster] getName }]
   if {[llength $loads] && [llength [lsearch -all -inline -not -regexp $loads {^(BUF|INV)}]] == 0} continue
   set port_master [$db findMaster $port_buffer]
-  if {[$bterm getIoType] eq "INPUT" && [$bterm getName] ni $asynchronous_inputs
+  set pin_box [[lindex [$bterm getBPins] 0] getBBox]
+  if {[$bterm getIoType] eq "INPUT" && [$pin_box yMax] == [[$block getDieArea] yMax]
       && [llength $loads] == 1 && [string match SDFH* [lindex $loads 0]]} {
     set port_master [$db findMaster $input_port_buffer]
     incr delayed_inputs

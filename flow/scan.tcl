@@ -204,7 +204,7 @@ proc scan_end {chain} {
     }
     set inst [$driver getInst]
     set loads [llength [lmap iterm [$net getITerms] { expr {[$iterm isInputSignal] ? 1 : [continue]} }]]
-    if {![regexp {^(BUF|HB)} [[$inst getMaster] getName]] || $loads + [llength [$net getBTerms]] != 1} {
+    if {![regexp {^(BUF|HB|INV)} [[$inst getMaster] getName]] || $loads + [llength [$net getBTerms]] != 1} {
       return $end
     }
     set end [$inst findITerm A]
@@ -284,13 +284,13 @@ proc scan_restitch_by_leaf {} {
     incr chain
   }
 
-  # buffers that fed only scan inputs are left without loads
+  # buffers and inverters that fed only scan inputs are left without loads
   set removed 0
   set again 1
   while {$again} {
     set again 0
     foreach inst [$block getInsts] {
-      if {![string match BUF* [[$inst getMaster] getName]] || [$inst isDoNotTouch]} continue
+      if {![regexp {^(BUF|INV)} [[$inst getMaster] getName]] || [$inst isDoNotTouch]} continue
       set net [[$inst findITerm Y] getNet]
       if {$net ne "NULL" && ([llength [$net getBTerms]] || [llength [lmap iterm [$net getITerms] { expr {[$iterm isInputSignal] ? 1 : [continue]} }]])} continue
       odb::dbInst_destroy $inst
@@ -301,5 +301,5 @@ proc scan_restitch_by_leaf {} {
       set again 1
     }
   }
-  puts "scan: $links links restitched leaf by leaf, $crossings between leaves, $removed unloaded buffers removed"
+  puts "scan: $links links restitched leaf by leaf, $crossings between leaves, $removed unloaded buffers and inverters removed"
 }

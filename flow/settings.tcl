@@ -44,7 +44,6 @@ set north_interfaces {
   {dlv_ {data 512} last valid ready}
 }
 set south_ports {clk rst_n scan_en}
-set asynchronous_inputs {rst_n}
 
 # power grid
 set rail_width 0.018
