@@ -342,6 +342,19 @@ message. Bytes past the message's length, and bits 511:128 of a
 rendezvous beat, are zero. A zero-length eager message is one beat of
 zeros.
 
+While ``dlv_valid`` is low, ``dlv_data`` and ``dlv_last`` carry no
+transfer but follow the read side of the ring. Each of the two banks
+presents the row of its last access: the row last read for delivery, or
+the old contents of the row that the ring writer last wrote into it.
+``dlv_data`` shows the output of the bank that delivery addresses next,
+which is the bank of the next row of the message being read, and after a
+message's last row the other bank until the next message is taken up.
+``dlv_last`` shows whether that next row is the last of its message, and
+is low once a message's last row has been read. Both lag the addressing
+by two cycles. Both are undefined after power-up until the first
+message is taken up, and a row that has not been written since the last
+reset gives undefined data.
+
 Matching
 --------
 
@@ -448,6 +461,18 @@ the order within each store. Headers and commands wait until the flush
 has ended. If host mode starts while both stores and the list are empty,
 no completion marks it, and the host learns of it from the first spilled
 or returned completion that follows.
+
+The flush takes the posted receives in the bins first, bin by bin, then
+the unexpected messages in the bins, then the list. While ``cpl_ready``
+stays high and at most four deliveries are owed (completions with the
+payload bit whose last beat has not been taken), it issues one
+completion every two cycles within each of these three parts, and four
+cycles pass from the last completion of one part to the first of the
+next (five from the posted receives to the list where no unexpected
+message is in the bins). The completions of a flush of ``n`` entries in
+all three parts thus span ``2n + 2`` cycles, so full stores (1,032
+entries) are flushed in about 2.2 us. A low ``cpl_ready``, or more owed
+deliveries, hold the flush back.
 
 In host mode each header that arrives is issued as a spilled completion,
 delivered with its payload, and each post command is returned. Spilled

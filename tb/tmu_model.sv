@@ -38,6 +38,11 @@ package tmu_model_pkg;
   localparam int CAUSE_REQUEST = 3;
   localparam int CAUSE_RING = 4;
 
+  // parts of the flush, in the order the block takes them
+  localparam int FLUSH_RECEIVES = 0;
+  localparam int FLUSH_MESSAGES = 1;
+  localparam int FLUSH_LIST = 2;
+
   localparam int MODE_NORMAL = 0;
   localparam int MODE_HOST = 1;
   localparam int MODE_HELD = 2;
@@ -132,6 +137,9 @@ package tmu_model_pkg;
     int age_low;
     int age_high;
     bit flush_entry;
+    int flush_part;
+    int origin_header;
+    int origin_command;
     int message;
   } expect_t;
 
@@ -186,6 +194,9 @@ package tmu_model_pkg;
     e.age_low = 0;
     e.age_high = 0;
     e.flush_entry = 0;
+    e.flush_part = -1;
+    e.origin_header = -1;
+    e.origin_command = -1;
     e.message = -1;
     e.value[3:0] = status[3:0];
     e.mask[3:0] = '1;
@@ -302,6 +313,9 @@ package tmu_model_pkg;
       h = mix(h, longint'(e.mask[i*64+:64]));
     end
     h = mix(h, longint'(e.check_age));
+    h = mix(h, longint'(e.flush_part));
+    h = mix(h, longint'(e.origin_header));
+    h = mix(h, longint'(e.origin_command));
     h = mix(h, longint'(e.age_low));
     return mix(h, longint'(e.age_high));
   endfunction
@@ -336,6 +350,10 @@ package tmu_model_pkg;
     int owed_in_order[$];
     int owed_any_order[$];
     int owed_any_time[$];
+
+    // the op whose completions are being made, or none in a flush
+    int origin_header;
+    int origin_command;
 
     function void start();
       next_header = 0;
@@ -378,6 +396,12 @@ package tmu_model_pkg;
       w.owed_any_order = owed_any_order;
       w.owed_any_time = owed_any_time;
       return w;
+    endfunction
+
+    function int own(op_log log, expect_t e);
+      e.origin_header = origin_header;
+      e.origin_command = origin_command;
+      return log.keep(e);
     endfunction
 
     function int age_low(entry_t e);
@@ -455,9 +479,7 @@ package tmu_model_pkg;
       return -1;
     endfunction
 
-    function void take(op_log log, int index, int kind, output int message, output bit flushed);
-      expect_t e;
-      flushed = 0;
+    function void take(op_log log, int index, int kind, output expect_t e);
       if (kind == 0) begin
         e = log.pool[owed_any_time[index]];
         owed_any_time.delete(index);
@@ -466,10 +488,8 @@ package tmu_model_pkg;
         void'(owed_in_order.pop_front());
       end else begin
         e = log.pool[owed_any_order[index]];
-        flushed = e.flush_entry;
         owed_any_order.delete(index);
       end
-      message = e.message;
     endfunction
 
     function string owed(op_log log);
@@ -549,6 +569,8 @@ package tmu_model_pkg;
       entry_t entry;
       h = log.headers[next_header];
       next_header++;
+      origin_header = next_header - 1;
+      origin_command = -1;
       step_armed();
       if (h.kind == HEADER_ERROR) begin
         e = error_expect(h.error);
@@ -557,7 +579,7 @@ package tmu_model_pkg;
           e.value[141:112] = h.length[29:0];
           e.mask[141:112] = '1;
         end
-        owed_in_order.push_back(log.keep(e));
+        owed_in_order.push_back(own(log, e));
         return;
       end
       if (h.kind == HEADER_CONFIG) begin
@@ -571,7 +593,7 @@ package tmu_model_pkg;
       end
       if (mode != MODE_NORMAL) begin
         e = with_message(base_expect(STATUS_SPILLED, 1), h);
-        owed_in_order.push_back(log.keep(e));
+        owed_in_order.push_back(own(log, e));
         host_count++;
         return;
       end
@@ -586,7 +608,7 @@ package tmu_model_pkg;
         e = with_flags(e, entries[found].any_source, entries[found].any_tag);
         e = with_handle(e, log.commands[entries[found].id].handle);
         e = with_age(e, age_low(entries[found]), age_high(entries[found]));
-        owed_in_order.push_back(log.keep(e));
+        owed_in_order.push_back(own(log, e));
         remove(found);
         recent[0] = next_header - 1;
         return;
@@ -603,7 +625,7 @@ package tmu_model_pkg;
       entry.source = h.source;
       entry.tag = h.tag;
       if (!store(entry, 0)) begin
-        owed_any_time.push_back(log.keep(with_age(with_message(base_expect(STATUS_SPILLED, 1), h), 0, 0)));
+        owed_any_time.push_back(own(log, with_age(with_message(base_expect(STATUS_SPILLED, 1), h), 0, 0)));
         triggers++;
         arm(CAUSE_FULL);
       end
@@ -638,34 +660,36 @@ package tmu_model_pkg;
       entry_t entry;
       c = log.commands[next_command];
       next_command++;
+      origin_header = -1;
+      origin_command = next_command - 1;
       step_armed();
       if (c.kind == COMMAND_ERROR) begin
         e = error_expect(c.error);
         e = with_key(e, c.context_id, c.source, c.tag, 1, 1);
         e = with_handle(e, c.handle);
-        owed_in_order.push_back(log.keep(e));
+        owed_in_order.push_back(own(log, e));
         return;
       end
       if (c.kind == COMMAND_RESUME) begin
         if (mode == MODE_NORMAL) begin
-          owed_in_order.push_back(log.keep(with_handle(error_expect(6), c.handle)));
+          owed_in_order.push_back(own(log, with_handle(error_expect(6), c.handle)));
         end else if (c.handle == host_count) begin
-          owed_in_order.push_back(log.keep(with_handle(base_expect(STATUS_ACCEPTED, 0), host_count)));
+          owed_in_order.push_back(own(log, with_handle(base_expect(STATUS_ACCEPTED, 0), host_count)));
           mode = MODE_NORMAL;
           host_count = 0;
         end else begin
-          owed_in_order.push_back(log.keep(with_handle(base_expect(STATUS_REFUSED, 0), host_count)));
+          owed_in_order.push_back(own(log, with_handle(base_expect(STATUS_REFUSED, 0), host_count)));
           mode = MODE_HELD;
         end
         return;
       end
       if (mode != MODE_NORMAL) begin
-        owed_in_order.push_back(log.keep(returned_now(c)));
+        owed_in_order.push_back(own(log, returned_now(c)));
         host_count++;
         return;
       end
       if ((c.any_source || c.any_tag) && failed_header_matches(log, c)) begin
-        owed_any_time.push_back(log.keep(with_age(returned_now(c), 0, 0)));
+        owed_any_time.push_back(own(log, with_age(returned_now(c), 0, 0)));
         triggers++;
         return;
       end
@@ -680,7 +704,7 @@ package tmu_model_pkg;
         e = with_flags(e, c.any_source, c.any_tag);
         e = with_handle(e, c.handle);
         e = with_age(e, age_low(entries[found]), age_high(entries[found]));
-        owed_in_order.push_back(log.keep(e));
+        owed_in_order.push_back(own(log, e));
         recent[0] = entries[found].id;
         remove(found);
         return;
@@ -697,7 +721,7 @@ package tmu_model_pkg;
       entry.source = c.source;
       entry.tag = c.tag;
       if (!store(entry, c.any_source || c.any_tag)) begin
-        owed_any_time.push_back(log.keep(with_age(returned_now(c), 0, 0)));
+        owed_any_time.push_back(own(log, with_age(returned_now(c), 0, 0)));
         triggers++;
         arm(CAUSE_FULL);
       end
@@ -707,6 +731,8 @@ package tmu_model_pkg;
     function void enter_host(op_log log);
       expect_t e;
       int flushed;
+      origin_header = -1;
+      origin_command = -1;
       flushed = entries.size();
       foreach (entries[i]) begin
         if (entries[i].unexpected) begin
@@ -721,7 +747,8 @@ package tmu_model_pkg;
         end
         e = with_age(e, age_low(entries[i]), age_high(entries[i]));
         e.flush_entry = 1;
-        owed_any_order.push_back(log.keep(e));
+        e.flush_part = entries[i].in_list ? FLUSH_LIST : entries[i].unexpected ? FLUSH_MESSAGES : FLUSH_RECEIVES;
+        owed_any_order.push_back(own(log, e));
       end
 
       // the failed store's completion is the first of host mode, ahead of the flush
@@ -866,7 +893,10 @@ package tmu_model_pkg;
     endfunction
 
     // explain one completion that became visible at cycle visible; returns 0 when no merge explains it
-    function bit observe(bit [255:0] seen, longint visible, output int message, output bit flushed);
+    // what one completion tells: its message, whether it is a flushed entry and of which part, and the header and command
+    // that made it; a field on which the explanations differ is -1
+    function bit observe(bit [255:0] seen, longint visible, output int message, output bit flushed, output int part,
+                         output int origin_header, output int origin_command);
       block_state stack[$];
       block_state results[$];
       block_state next[$];
@@ -876,11 +906,15 @@ package tmu_model_pkg;
       bit kept[longint];
       int headers;
       int commands;
-      int taken_message;
-      bit taken_flushed;
+      expect_t taken;
+      bit first_result;
       string example;
       message = -1;
       flushed = 0;
+      part = -1;
+      origin_header = -1;
+      origin_command = -1;
+      first_result = 1;
       headers = available_headers(visible);
       commands = available_commands(visible);
       searched = 0;
@@ -900,13 +934,17 @@ package tmu_model_pkg;
           if (index >= 0) begin
             longint code;
             trial = state.copy();
-            trial.take(log, index, kind, taken_message, taken_flushed);
+            trial.take(log, index, kind, taken);
             code = trial.signature(log);
             if (!kept.exists(code)) begin
               kept[code] = 1;
               results.push_back(trial);
-              message = taken_message;
-              flushed = taken_flushed;
+              message = taken.message;
+              flushed = taken.flush_entry;
+              part = (first_result || part == taken.flush_part) ? taken.flush_part : -1;
+              origin_header = (first_result || origin_header == taken.origin_header) ? taken.origin_header : -1;
+              origin_command = (first_result || origin_command == taken.origin_command) ? taken.origin_command : -1;
+              first_result = 0;
             end
             continue;
           end
@@ -1122,6 +1160,574 @@ package tmu_model_pkg;
       foreach (states[i])
         if (states[i].mode != MODE_NORMAL) return 1;
       return 0;
+    endfunction
+  endclass
+
+  // one header as the ring writer takes it from the header queue
+  class writer_entry;
+    bit push;
+    bit discard;
+    bit rendezvous;
+    bit [9:0] length;
+    bit [5:0] offset;
+    bit [7:0] first_slot;
+    bit start_bank;
+    bit [127:0] descriptor;
+  endclass
+
+  function automatic int rows_of(bit rendezvous, int length);
+    return rendezvous ? 1 : eager_rows(length);
+  endfunction
+
+  // cycle model of the payload path: the header and payload port registers, the ring writer, the ring banks, the
+  // filled flags and delivery
+  // it runs one cycle behind the ports, because a header's hand-off to the writer shows only in the next cycle's hdr_ready
+  class payload_path;
+    localparam int MESSAGE_DEPTH = 16;
+    localparam int REQUEST_DEPTH = 8;
+    localparam int RELEASE_DEPTH = 4;
+
+    // reset synchroniser and unit reset
+    bit first_stage;
+    bit second_stage;
+    bit unit_reset;
+    bit first_known;
+    bit second_known;
+    bit unit_known;
+    bit synced;
+
+    // header port register and the writer's message queue
+    bit header_port_valid;
+    bit header_hold_valid;
+    bit header_ready;
+    writer_entry header_port;
+    writer_entry header_hold;
+    writer_entry message_entries[MESSAGE_DEPTH];
+    int message_write;
+    int message_read;
+    int message_count;
+
+    // payload port register
+    bit payload_port_valid;
+    bit payload_hold_valid;
+    bit payload_ready;
+    bit [512:0] payload_port;
+    bit [512:0] payload_hold;
+
+    // ring writer
+    bit current_valid;
+    bit current_discard;
+    bit current_rendezvous;
+    bit [9:0] current_length;
+    bit [5:0] current_offset;
+    bit [3:0] current_rows;
+    bit [7:0] current_first_slot;
+    bit [7:0] current_slot;
+    bit current_bank;
+    bit [3:0] current_row;
+    bit [127:0] current_descriptor;
+    bit have_held;
+    bit [511:0] held;
+    bit deferred_valid;
+    bit [7:0] deferred_slot;
+    bit deferred_bank;
+    bit [7:0] deferred_first_slot;
+    bit [5:0] deferred_offset;
+    bit [5:0] deferred_length;
+    bit write_valid;
+    bit write_bank;
+    bit [7:0] write_address;
+    bit [511:0] write_data;
+    bit fill;
+    bit [7:0] fill_slot;
+
+    // ring banks, with what is known of their rows and outputs
+    bit [511:0] rows[2][256];
+    bit row_known[2][256];
+    bit [511:0] bank_out[2];
+    bit bank_out_known[2];
+    bit [255:0] filled;
+
+    // delivery
+    bit request_valid;
+    bit [15:0] request;
+    bit [15:0] request_entries[REQUEST_DEPTH];
+    int request_write;
+    int request_read;
+    int request_count;
+    bit reader_valid;
+    bit reader_filled;
+    bit [7:0] reader_first_slot;
+    bit [2:0] reader_slots;
+    bit [7:0] reader_slot;
+    bit reader_bank;
+    bit [3:0] reader_row;
+    bit [3:0] reader_rows;
+    bit reader_known;
+    bit read_valid;
+    bit read_bank;
+    bit read_last;
+    bit read_known;
+    bit [511:0] queue_data[2];
+    bit queue_last[2];
+    bit queue_data_known[2];
+    bit queue_last_known[2];
+    bit queue_write;
+    bit queue_read;
+    int queue_count;
+    bit [511:0] dlv_data;
+    bit dlv_last;
+    bit dlv_valid;
+    bit dlv_data_known;
+    bit dlv_last_known;
+    bit [10:0] release_entries[RELEASE_DEPTH];
+    int release_write;
+    int release_read;
+    bit release_valid;
+    bit [10:0] release_slot;
+
+    function new();
+      first_known = 0;
+      second_known = 0;
+      unit_known = 0;
+      synced = 0;
+      forget();
+    endfunction
+
+    // what no reset clears is unknown after power-up and after a reset that the model did not follow
+    function void forget();
+      for (int b = 0; b < 2; b++) begin
+        bank_out_known[b] = 0;
+        queue_data_known[b] = 0;
+        queue_last_known[b] = 0;
+        for (int s = 0; s < 256; s++) row_known[b][s] = 0;
+      end
+      reader_known = 0;
+      read_known = 0;
+      dlv_data_known = 0;
+      dlv_last_known = 0;
+    endfunction
+
+    function void lose();
+      synced = 0;
+    endfunction
+
+    function void apply_reset();
+      header_port_valid = 0;
+      header_hold_valid = 0;
+      header_ready = 0;
+      payload_port_valid = 0;
+      payload_hold_valid = 0;
+      payload_ready = 0;
+      dlv_valid = 0;
+      message_write = 0;
+      message_read = 0;
+      message_count = 0;
+      current_valid = 0;
+      have_held = 0;
+      deferred_valid = 0;
+      write_valid = 0;
+      fill = 0;
+      filled = '0;
+      request_valid = 0;
+      request_write = 0;
+      request_read = 0;
+      request_count = 0;
+      reader_valid = 0;
+      reader_filled = 0;
+      read_valid = 0;
+      queue_write = 0;
+      queue_read = 0;
+      queue_count = 0;
+      release_write = 0;
+      release_read = 0;
+      release_valid = 0;
+    endfunction
+
+    // one clock edge
+    // header_taken is hdr_ready of the next cycle, which the port register raises only if its beat was handed on
+    function void step(bit rst_n, bit hdr_valid, writer_entry header_in, bit header_taken, bit pld_valid, bit [511:0] pld_data,
+                       bit pld_last, bit request_in, bit [15:0] request_fields, bit dlv_ready);
+      bit reset_sync;
+      bit port_reset;
+      bit reset;
+      bit header_out_valid;
+      writer_entry header_out;
+      bit taken;
+      bit message_push;
+      bit message_valid;
+      writer_entry message_head;
+      bit beat_valid;
+      bit [511:0] beat;
+      bit beat_last;
+      bit [511:0] rotated;
+      bit slot_free;
+      bit rows_left;
+      bit last_row;
+      bit consume;
+      bit emit;
+      bit emit_rendezvous;
+      bit emit_merge;
+      bit load_held;
+      bit finish;
+      bit make_deferred;
+      bit fill_now;
+      bit [3:0] row_after;
+      bit [63:0] low_bytes;
+      bit [63:0] length_bytes;
+      bit [5:0] row_offset;
+      bit [5:0] row_length;
+      bit row_last;
+      bit row_empty;
+      bit [511:0] low_source;
+      bit [511:0] high_source;
+      bit [511:0] row_data;
+      bit row_valid;
+      bit load;
+      bit [1:0] writer_busy;
+      bit [7:0] head_slot;
+      bit head_bank;
+      bit [3:0] head_rows;
+      bit [2:0] head_slots;
+      bit output_full;
+      bit issue;
+      bit issue_last;
+      bit reader_finish;
+      bit reader_load;
+      bit [511:0] read_data;
+      bit read_data_known;
+      bit output_free;
+      bit queue_pop;
+      bit queue_push;
+      bit delivered;
+      bit [255:0] release_first;
+      bit stalled;
+
+      // reset synchroniser; the model takes up the block where a unit reset lands
+      reset_sync = !second_stage;
+      port_reset = unit_reset || reset_sync;
+      reset = unit_reset;
+      if (!synced || !unit_known || !second_known) begin
+        if (unit_known && unit_reset) begin
+          apply_reset();
+          forget();
+          synced = 1;
+        end
+        unit_known = second_known;
+        unit_reset = reset_sync;
+        second_known = first_known;
+        second_stage = first_stage;
+        first_known = 1;
+        first_stage = rst_n;
+        return;
+      end
+
+      // port registers
+      header_out_valid = header_hold_valid || header_port_valid;
+      header_out = header_hold_valid ? header_hold : header_port;
+      taken = header_out_valid && !port_reset && header_taken;
+      message_push = taken && header_out.push;
+      beat_valid = payload_hold_valid || payload_port_valid;
+      {beat_last, beat} = payload_hold_valid ? payload_hold : payload_port;
+
+      // ring writer schedule
+      message_valid = message_count != 0;
+      message_head = message_entries[message_read];
+      rotated = 512'({beat, beat} >> {current_offset, 3'b000});
+      slot_free = !deferred_valid;
+      rows_left = current_row < current_rows;
+      last_row = current_row == current_rows - 4'd1;
+      row_after = current_row + 4'd1;
+      consume = 0;
+      emit = 0;
+      emit_rendezvous = 0;
+      emit_merge = 0;
+      load_held = 0;
+      finish = 0;
+      make_deferred = 0;
+      fill_now = 0;
+      if (current_valid) begin
+        if (current_rendezvous) begin
+          if (slot_free) begin
+            emit = 1;
+            emit_rendezvous = 1;
+            finish = 1;
+            fill_now = 1;
+          end
+        end else if (current_discard) begin
+          if (beat_valid) begin
+            consume = 1;
+            finish = beat_last;
+          end
+        end else if (current_offset == 0) begin
+          if (beat_valid && slot_free) begin
+            consume = 1;
+            emit = rows_left;
+            finish = beat_last;
+            fill_now = beat_last;
+          end
+        end else if (!have_held) begin
+          if (beat_valid && !beat_last) begin
+            consume = 1;
+            load_held = 1;
+          end else if (beat_valid && slot_free) begin
+            consume = 1;
+            emit = rows_left;
+            finish = 1;
+            fill_now = 1;
+          end
+        end else if (beat_valid && slot_free) begin
+          consume = 1;
+          emit = rows_left;
+          emit_merge = 1;
+          load_held = 1;
+          finish = beat_last;
+          make_deferred = beat_last && row_after < current_rows;
+          fill_now = beat_last && !make_deferred;
+        end
+      end
+
+      // row data
+      row_offset = deferred_valid ? deferred_offset : current_offset;
+      row_length = deferred_valid ? deferred_length : current_length[5:0];
+      row_last = deferred_valid || last_row;
+      row_empty = !deferred_valid && current_length == 0;
+      low_bytes = 64'hffff_ffff_ffff_ffff >> row_offset;
+      low_source = (deferred_valid || emit_merge) ? held : rotated;
+      high_source = emit_merge ? rotated : '0;
+      if (!row_last || (row_length == 0 && !row_empty)) length_bytes = '1;
+      else length_bytes = (64'd1 << row_length) - 64'd1;
+      for (int j = 0; j < 64; j++) begin
+        if (!length_bytes[j]) row_data[8*j+:8] = 8'd0;
+        else if (low_bytes[j]) row_data[8*j+:8] = low_source[8*j+:8];
+        else row_data[8*j+:8] = high_source[8*j+:8];
+      end
+      row_valid = deferred_valid || emit;
+      load = message_valid && (!current_valid || finish);
+      writer_busy = {write_valid && write_bank, write_valid && !write_bank};
+
+      // delivery schedule
+      {head_slot, head_bank, head_rows, head_slots} = request_entries[request_read];
+      output_full = int'(dlv_valid) + queue_count + int'(read_valid) > 2;
+      issue = reader_valid && reader_filled && !output_full && !writer_busy[reader_bank];
+      issue_last = reader_row == reader_rows - 4'd1;
+      reader_finish = issue && issue_last;
+      reader_load = request_count != 0 && (!reader_valid || reader_finish);
+      read_data = read_bank ? bank_out[1] : bank_out[0];
+      read_data_known = read_known && (read_bank ? bank_out_known[1] : bank_out_known[0]);
+      output_free = !dlv_valid || dlv_ready;
+      queue_pop = output_free && queue_count != 0;
+      queue_push = read_valid && !(output_free && queue_count == 0);
+      delivered = dlv_valid && dlv_ready && dlv_last;
+      release_first = release_valid ? 256'd1 << release_slot[10:3] : '0;
+
+      // ring banks: the writer wins its bank, and every access loads the bank output with the row's old contents
+      for (int b = 0; b < 2; b++) begin
+        bit write_enable;
+        bit read_enable;
+        bit [7:0] address;
+        write_enable = writer_busy[b];
+        read_enable = issue && reader_bank == 1'(b);
+        if (write_enable || read_enable) begin
+          address = write_enable ? write_address : reader_slot;
+          bank_out[b] = rows[b][address];
+          bank_out_known[b] = row_known[b][address] && (write_enable || reader_known);
+          if (write_enable) begin
+            rows[b][address] = write_data;
+            row_known[b][address] = 1;
+          end
+        end
+      end
+
+      // output register and its queue
+      if (output_free) begin
+        if (queue_count != 0) begin
+          dlv_data = queue_data[queue_read];
+          dlv_last = queue_last[queue_read];
+          dlv_data_known = queue_data_known[queue_read];
+          dlv_last_known = queue_last_known[queue_read];
+        end else begin
+          dlv_data = read_data;
+          dlv_last = read_last;
+          dlv_data_known = read_data_known;
+          dlv_last_known = read_known;
+        end
+      end
+      if (port_reset) dlv_valid = 0;
+      else if (output_free) dlv_valid = queue_count != 0 || read_valid;
+      if (queue_push) begin
+        queue_data[queue_write] = read_data;
+        queue_last[queue_write] = read_last;
+        queue_data_known[queue_write] = read_data_known;
+        queue_last_known[queue_write] = read_known;
+      end
+      if (reset) begin
+        queue_write = 0;
+        queue_read = 0;
+        queue_count = 0;
+      end else begin
+        if (queue_push) queue_write = !queue_write;
+        if (queue_pop) queue_read = !queue_read;
+        queue_count = queue_count + int'(queue_push) - int'(queue_pop);
+      end
+
+      // read pipeline and releases
+      read_bank = reader_bank;
+      read_last = issue_last;
+      read_known = reader_known;
+      read_valid = !reset && issue;
+      release_slot = release_entries[release_read];
+      if (reader_finish) release_entries[release_write] = {reader_first_slot, reader_slots};
+      if (reset) begin
+        release_write = 0;
+        release_read = 0;
+        release_valid = 0;
+      end else begin
+        if (reader_finish) release_write = (release_write + 1) % RELEASE_DEPTH;
+        if (delivered) release_read = (release_read + 1) % RELEASE_DEPTH;
+        release_valid = delivered;
+      end
+
+      // message being read
+      if (reset) begin
+        reader_valid = 0;
+        reader_filled = 0;
+      end else if (reader_load) begin
+        reader_valid = 1;
+        reader_filled = filled[head_slot];
+      end else begin
+        if (reader_finish) reader_valid = 0;
+        reader_filled = reader_filled || filled[reader_first_slot];
+      end
+      if (reader_load) begin
+        reader_first_slot = head_slot;
+        reader_slots = head_slots;
+        reader_slot = head_slot;
+        reader_bank = head_bank;
+        reader_rows = head_rows;
+        reader_row = 0;
+        reader_known = 1;
+      end else if (issue) begin
+        reader_slot = reader_slot + 8'(reader_row[0]);
+        reader_row = reader_row + 4'd1;
+        reader_bank = !reader_bank;
+      end
+
+      // delivery requests, one cycle after the completion left the port
+      if (request_valid) request_entries[request_write] = request;
+      if (reset) begin
+        request_write = 0;
+        request_read = 0;
+        request_count = 0;
+      end else begin
+        if (request_valid) request_write = (request_write + 1) % REQUEST_DEPTH;
+        if (reader_load) request_read = (request_read + 1) % REQUEST_DEPTH;
+        request_count = request_count + int'(request_valid) - int'(reader_load);
+      end
+      request_valid = !reset && request_in;
+      request = request_fields;
+
+      // filled flags
+      if (reset) filled = '0;
+      else filled = (filled & ~release_first) | (fill ? 256'd1 << fill_slot : '0);
+
+      // ring writer registers
+      if (row_valid) begin
+        write_bank = deferred_valid ? deferred_bank : current_bank;
+        write_address = deferred_valid ? deferred_slot : current_slot;
+      end
+      if (deferred_valid || (emit && !emit_rendezvous)) write_data = row_data;
+      else if (emit_rendezvous) write_data = {384'd0, current_descriptor};
+      fill_slot = deferred_valid ? deferred_first_slot : current_first_slot;
+      write_valid = !reset && row_valid;
+      fill = !reset && (deferred_valid || fill_now);
+      if (make_deferred) begin
+        deferred_slot = current_slot + 8'(current_row[0]);
+        deferred_bank = !current_bank;
+        deferred_first_slot = current_first_slot;
+        deferred_offset = current_offset;
+        deferred_length = current_length[5:0];
+      end
+      if (load_held) held = rotated;
+      if (load) begin
+        current_discard = message_head.discard;
+        current_rendezvous = message_head.rendezvous;
+        current_length = message_head.length;
+        current_offset = message_head.rendezvous ? 6'd0 : message_head.offset;
+        current_rows = 4'(rows_of(message_head.rendezvous, int'(message_head.length)));
+        current_first_slot = message_head.first_slot;
+        current_slot = message_head.first_slot;
+        current_bank = message_head.start_bank;
+        current_row = 0;
+        current_descriptor = message_head.descriptor;
+      end else if (emit) begin
+        current_slot = current_slot + 8'(current_row[0]);
+        current_row = current_row + 4'd1;
+        current_bank = !current_bank;
+      end
+      if (reset) begin
+        current_valid = 0;
+        have_held = 0;
+        deferred_valid = 0;
+      end else begin
+        if (load) current_valid = 1;
+        else if (finish) current_valid = 0;
+        if (load || finish) have_held = 0;
+        else if (load_held) have_held = 1;
+        deferred_valid = make_deferred;
+      end
+
+      // message queue
+      if (message_push) message_entries[message_write] = header_out;
+      if (reset) begin
+        message_write = 0;
+        message_read = 0;
+        message_count = 0;
+      end else begin
+        if (message_push) message_write = (message_write + 1) % MESSAGE_DEPTH;
+        if (load) message_read = (message_read + 1) % MESSAGE_DEPTH;
+        message_count = message_count + int'(message_push) - int'(load);
+      end
+
+      // port registers
+      stalled = header_port_valid && !taken;
+      if (!header_hold_valid && stalled) header_hold = header_port;
+      if (header_ready) header_port = header_in;
+      if (port_reset) begin
+        header_port_valid = 0;
+        header_hold_valid = 0;
+        header_ready = 0;
+      end else begin
+        if (header_ready) header_port_valid = hdr_valid;
+        if (header_hold_valid) begin
+          header_hold_valid = !taken;
+          header_ready = taken;
+        end else begin
+          header_hold_valid = stalled;
+          header_ready = !stalled;
+        end
+      end
+      stalled = payload_port_valid && !consume;
+      if (!payload_hold_valid && stalled) payload_hold = payload_port;
+      if (payload_ready) payload_port = {pld_last, pld_data};
+      if (port_reset) begin
+        payload_port_valid = 0;
+        payload_hold_valid = 0;
+        payload_ready = 0;
+      end else begin
+        if (payload_ready) payload_port_valid = pld_valid;
+        if (payload_hold_valid) begin
+          payload_hold_valid = !consume;
+          payload_ready = consume;
+        end else begin
+          payload_hold_valid = stalled;
+          payload_ready = !stalled;
+        end
+      end
+
+      unit_reset = reset_sync;
+      second_stage = first_stage;
+      first_stage = rst_n;
     endfunction
   endclass
 

@@ -16,6 +16,7 @@ package tmu_bench_pkg;
     bit convertible;
     bit with_payload;
     int probe;
+    bit fence;
   endclass
 
   class message_rec;
@@ -28,6 +29,8 @@ package tmu_bench_pkg;
     bit [511:0] beats[$];
     longint accepted;
     int probe;
+    int slot;
+    bit start_bank;
   endclass
 
   class receive_rec;
@@ -45,6 +48,7 @@ package tmu_bench_pkg;
     bit [127:0] beat;
     int gap;
     longint not_before;
+    bit fence;
   endclass
 
   class ring_rec;
@@ -106,12 +110,18 @@ module tmu_tb;
   import tmu_model_pkg::*;
   import tmu_bench_pkg::*;
 
-  localparam int QUIET_CYCLES = 700;
+  localparam int DRAIN_LIMIT = 50000;
+  localparam bit [15:0] FENCE_CONTEXT = 16'hFFFC;
   localparam int CREDIT_RETURN_CYCLES = 4;
   localparam int RESET_ENTRY_CYCLES = 3;
   localparam int RESET_EXIT_CYCLES = 4;
   localparam int RESET_RETURN_CYCLES = 64;
   localparam int LATENCY_LIMIT = 8;
+  localparam int FLUSH_STEP_CYCLES = 2;
+  localparam int FLUSH_OWED_LIMIT = 4;
+
+  // long enough for a backlog in the completion queue to have left
+  localparam int FLUSH_SETTLE_CYCLES = 40;
 
   logic clk;
   logic rst_n;
@@ -202,7 +212,24 @@ module tmu_tb;
   int credits;
   int ring_used;
   int tail_slot;
+  bit start_bank;
   longint last_popped_release;
+
+  // payload path model and the port values it steps on, one cycle late
+  payload_path path;
+  writer_entry path_header;
+  bit path_request;
+  bit [15:0] path_request_fields;
+  bit saved_valid;
+  bit saved_rst_n;
+  bit saved_hdr_valid;
+  writer_entry saved_header;
+  bit saved_pld_valid;
+  bit [511:0] saved_pld_data;
+  bit saved_pld_last;
+  bit saved_request;
+  bit [15:0] saved_request_fields;
+  bit saved_dlv_ready;
 
   // drive registers
   bit header_busy;
@@ -271,6 +298,9 @@ module tmu_tb;
   int check_latency;
   int check_reset;
   int check_scenario;
+  int check_path;
+  int check_flush;
+  int check_idle;
   int latency_worst;
   int latency_probes;
   bit latency_enforced;
@@ -279,6 +309,7 @@ module tmu_tb;
 
   bit completion_flushed;
   int completion_message;
+  bit completion_fence;
   bit first_access_pending;
   int control_age_limit;
   bit host_keep_returns;
@@ -288,6 +319,25 @@ module tmu_tb;
   int receives_kept;
   longint last_beat_cycle;
   longint dump_cycle;
+
+  // drain: the headers and commands known to have taken effect, and the fences that show it for the rest
+  int proven_headers;
+  int proven_commands;
+  bit header_fence_sent;
+  bit command_fence_sent;
+  int header_fence_index;
+  int command_fence_index;
+  int fences_seen;
+  int activity;
+  int settled_activity;
+  bit settled;
+  string settled_reason;
+  longint longest_drain;
+
+  // flush pacing
+  int flush_part_last;
+  longint flush_cycle_last;
+  int steady_cycles;
 
   // figure windows
   bit match_window;
@@ -332,6 +382,7 @@ module tmu_tb;
     item.convertible = 0;
     item.with_payload = 0;
     item.probe = 0;
+    item.fence = 0;
     return item;
   endfunction
 
@@ -344,6 +395,7 @@ module tmu_tb;
     item.convertible = 0;
     item.with_payload = 0;
     item.probe = 0;
+    item.fence = 0;
     return item;
   endfunction
 
@@ -356,6 +408,7 @@ module tmu_tb;
     item.convertible = 0;
     item.with_payload = 0;
     item.probe = 0;
+    item.fence = 0;
     return item;
   endfunction
 
@@ -368,6 +421,7 @@ module tmu_tb;
     item.convertible = 0;
     item.with_payload = 0;
     item.probe = 0;
+    item.fence = 0;
     return item;
   endfunction
 
@@ -416,6 +470,7 @@ module tmu_tb;
     if (any_tag) c.receive.tag = 32'(rng.next());
     c.gap = gap;
     c.not_before = 0;
+    c.fence = 0;
     command_queue.push_back(c);
     return c.receive.handle;
   endfunction
@@ -427,6 +482,7 @@ module tmu_tb;
     c.beat = beat;
     c.gap = gap;
     c.not_before = 0;
+    c.fence = 0;
     command_queue.push_back(c);
   endfunction
 
@@ -453,6 +509,7 @@ module tmu_tb;
     header_op h;
     message_rec m;
     ring_rec r;
+    writer_entry entry;
     int kind;
     int length;
     h = new();
@@ -495,6 +552,8 @@ module tmu_tb;
       m.length = length;
       m.accepted = cycle;
       m.probe = item.probe;
+      m.slot = tail_slot;
+      m.start_bank = start_bank;
       if (m.rendezvous) begin
         m.beats.push_back({384'd0, item.beat[255:128]});
       end else begin
@@ -515,11 +574,28 @@ module tmu_tb;
       r.released = 0;
       r.released_at = 0;
       ring.push_back(r);
+    end
+
+    // the writer takes every accepted message and every eager header, whose payload it drops if rejected
+    entry = new();
+    entry.push = h.kind == HEADER_MESSAGE || kind == 0;
+    entry.discard = h.kind != HEADER_MESSAGE;
+    entry.rendezvous = kind == 1;
+    entry.length = item.beat[89:80];
+    entry.offset = item.beat[7:2];
+    entry.first_slot = 8'(tail_slot);
+    entry.start_bank = start_bank;
+    entry.descriptor = item.beat[255:128];
+    path_header = entry;
+    if (h.kind == HEADER_MESSAGE) begin
       tail_slot = (tail_slot + slots) % SLOTS;
       ring_used += slots;
+      if (rows_of(kind == 1, length) % 2 == 1) start_bank = !start_bank;
     end
     board.log.headers.push_back(h);
     headers_accepted++;
+    activity++;
+    if (item.fence) header_fence_index = board.log.headers.size() - 1;
     if (kind == 0 && !item.with_payload)
       foreach (item.beats[b]) begin
         beat_queue.push_back(item.beats[b]);
@@ -545,6 +621,8 @@ module tmu_tb;
     op.kind = (opcode == 0) ? COMMAND_POST : (opcode == 1) ? COMMAND_RESUME : COMMAND_ERROR;
     board.log.commands.push_back(op);
     commands_accepted++;
+    activity++;
+    if (c.fence) command_fence_index = board.log.commands.size() - 1;
     if (c.kind == COMMAND_ITEM_POST) begin
       outstanding[c.receive.handle] = c.receive;
       outstanding_order.push_back(c.receive.handle);
@@ -592,7 +670,7 @@ module tmu_tb;
         c.receive = sorted[i].receive;
         c.gap = 0;
         c.not_before = 0;
-        c.not_before = 0;
+        c.fence = 0;
         reposts.push_back(c);
       end
     end
@@ -611,15 +689,20 @@ module tmu_tb;
     c.beat = command_beat(1, 0, 0, 16'd0, 24'd0, 32'd0, 32'd0);
     c.gap = 0;
     c.not_before = 0;
+    c.fence = 0;
     resume_queue.push_back(c);
   endfunction
 
-  // completions as the host consumes them
-  function automatic void completion_consumed(bit [255:0] c, int message, bit flushed);
+  // completions as the host consumes them; a drain's fence is counted apart
+  function automatic void completion_consumed(bit [255:0] c, int message, bit flushed, bit fence);
     int status;
     bit [31:0] handle;
     status = int'(c[3:0]);
     handle = c[111:80];
+    if (fence) begin
+      fences_seen++;
+      return;
+    end
     status_seen[status]++;
     if (status == STATUS_ERROR) error_seen[c[183:176] & 8'h7]++;
     case (status)
@@ -668,6 +751,7 @@ module tmu_tb;
         r.beat = command_beat(1, 0, 0, 16'd0, 24'd0, 32'd0, 32'(host_consumed));
         r.gap = 0;
         r.not_before = cycle + host_think_cycles;
+        r.fence = 0;
         resume_queue.push_back(r);
       end
       STATUS_ACCEPTED: begin
@@ -735,6 +819,7 @@ module tmu_tb;
       void'(ring.pop_front());
     end
     if (passed != count) fail($sformatf("credit return of %0d ends inside a message (%0d slots)", count, passed));
+    activity++;
     if (count == SLOTS && ring_used != 0) fail("return of 256 with the ring not empty");
     credits += count;
     if (credits > SLOTS) fail($sformatf("parser holds %0d credits", credits));
@@ -775,6 +860,7 @@ module tmu_tb;
     ring.push_back(r);
     ring_used = SLOTS;
     tail_slot = 0;
+    start_bank = 0;
     credits = 0;
     last_popped_release = cycle;
     delivery_queue.delete();
@@ -795,6 +881,13 @@ module tmu_tb;
     outstanding_order.delete();
     host_state = HOST_NORMAL;
     host_consumed = 0;
+    proven_headers = 0;
+    proven_commands = 0;
+    header_fence_sent = 0;
+    command_fence_sent = 0;
+    header_fence_index = -1;
+    command_fence_index = -1;
+    activity++;
     completion_pending = 0;
     completion_stalled = 0;
     delivery_stalled = 0;
@@ -805,9 +898,27 @@ module tmu_tb;
     return percent > 0 && rng.chance(percent);
   endfunction
 
+  // consecutive flushed completions, taken at once with deliveries keeping up
+  function automatic void check_flush_pace(int part);
+    int gap;
+    int expected;
+    if (part < flush_part_last)
+      fail($sformatf("flush part %0d after part %0d", part, flush_part_last));
+    gap = int'(cycle - flush_cycle_last);
+    if (steady_cycles < gap + FLUSH_SETTLE_CYCLES) return;
+    expected = (part == flush_part_last) ? FLUSH_STEP_CYCLES : FLUSH_STEP_CYCLES + 2 + (part - flush_part_last - 1);
+    check_flush++;
+    if (gap != expected)
+      fail($sformatf("flushed completion of part %0d %0d cycles after one of part %0d, expected %0d", part, gap, flush_part_last,
+                     expected));
+  endfunction
+
   function automatic void sample_completion();
     int message;
     bit flushed;
+    int part;
+    int origin_header;
+    int origin_command;
     int latency;
     if (completion_stalled) begin
       check_protocol++;
@@ -817,17 +928,29 @@ module tmu_tb;
     if (cpl_valid === 1'b1 && !completion_pending) begin
       completion_pending = 1;
       completions_seen++;
-      if (!board.observe(cpl_data, cycle, message, flushed)) begin
+      activity++;
+      if (!board.observe(cpl_data, cycle, message, flushed, part, origin_header, origin_command)) begin
         board.dump();
         dump_ring();
         fail(board.failure);
       end
+      if (flushed && part >= 0 && flush_part_last >= 0) check_flush_pace(part);
+      flush_part_last = flushed ? part : -1;
+      flush_cycle_last = cycle;
       if (verbose) $display("%0d completion %s (states %0d, searched %0d)", cycle, describe(cpl_data), board.states.size(), board.searched);
       if (cycle == dump_cycle) board.dump();
       check_completions++;
       if (board.states.size() > most_states) most_states = board.states.size();
       completion_message = message;
       completion_flushed = flushed;
+
+      // ops of one stream take effect in order, so a completion shows every op of its stream up to its own
+      if (origin_header >= proven_headers) proven_headers = origin_header + 1;
+      if (origin_command >= proven_commands) proven_commands = origin_command + 1;
+      completion_fence = (origin_header >= 0 && origin_header == header_fence_index) ||
+                         (origin_command >= 0 && origin_command == command_fence_index);
+      if (origin_header >= 0 && origin_header == header_fence_index) header_fence_sent = 0;
+      if (origin_command >= 0 && origin_command == command_fence_index) command_fence_sent = 0;
       if (cpl_data[4]) begin
         if (message < 0) fail($sformatf("payload completion with no message: %s", describe(cpl_data)));
         delivery_queue.push_back(message);
@@ -843,7 +966,14 @@ module tmu_tb;
       end
     end
     if (cpl_valid === 1'b1 && cpl_ready) begin
-      completion_consumed(cpl_data, completion_message, completion_flushed);
+      if (cpl_data[4] && completion_message >= 0) begin
+        message_rec m;
+        m = messages[completion_message];
+        path_request = 1;
+        path_request_fields = {8'(m.slot), m.start_bank, 4'(rows_of(m.rendezvous, m.length)),
+                               3'(m.rendezvous ? 1 : eager_slots(m.length))};
+      end
+      completion_consumed(cpl_data, completion_message, completion_flushed, completion_fence);
       completion_pending = 0;
     end
     completion_stalled = (cpl_valid === 1'b1) && !cpl_ready;
@@ -956,12 +1086,53 @@ module tmu_tb;
     cmd_data <= c.beat;
   endfunction
 
+  // the payload path model steps over the last cycle and must agree with the ports in this one
+  function automatic void path_step();
+    if (saved_valid)
+      path.step(saved_rst_n, saved_hdr_valid, saved_header, hdr_ready === 1'b1, saved_pld_valid, saved_pld_data, saved_pld_last,
+                saved_request, saved_request_fields, saved_dlv_ready);
+    if (!path.synced) return;
+    check_path++;
+    if (path.payload_ready != (pld_ready === 1'b1) || path.header_ready != (hdr_ready === 1'b1))
+      fail($sformatf("payload path model out of step: hdr_ready %b pld_ready %b, model %b %b", hdr_ready, pld_ready,
+                     path.header_ready, path.payload_ready));
+    if (path.dlv_valid != (dlv_valid === 1'b1))
+      fail($sformatf("dlv_valid %b, the payload path model has %b", dlv_valid, path.dlv_valid));
+    if (path.dlv_data_known && dlv_valid !== 1'b1) check_idle++;
+    if (path.dlv_data_known && dlv_data !== path.dlv_data)
+      fail($sformatf("dlv_data with dlv_valid %b: expected %h, seen %h", dlv_valid, path.dlv_data, dlv_data));
+    if (path.dlv_last_known && dlv_last !== path.dlv_last)
+      fail($sformatf("dlv_last %b with dlv_valid %b, expected %b", dlv_last, dlv_valid, path.dlv_last));
+  endfunction
+
+  function automatic void path_save();
+    bit missing;
+
+    // a header that the bench did not see taken leaves the model blind to the writer
+    // the handle is tested on its own, because Verilator 5.046 misjudged it inside the longer condition
+    missing = path_header == null;
+    if (hdr_valid && hdr_ready === 1'b1 && missing) path.lose();
+    saved_valid = 1;
+    saved_rst_n = rst_n;
+    saved_hdr_valid = hdr_valid;
+    saved_header = path_header;
+    saved_pld_valid = pld_valid;
+    saved_pld_data = pld_data;
+    saved_pld_last = pld_last;
+    saved_request = path_request;
+    saved_request_fields = path_request_fields;
+    saved_dlv_ready = dlv_ready;
+    path_header = null;
+    path_request = 0;
+  endfunction
+
   always @(posedge clk) begin
     bit operate;
     bit any_ready;
     int reserved;
     cycle++;
     operate = 1;
+    path_step();
 
     // reset window
     if (reset_low) begin
@@ -1027,6 +1198,7 @@ module tmu_tb;
         if (payload_window) payload_window_in++;
       end
       if (crd_valid === 1'b1) credit_return(int'(crd_count));
+      steady_cycles = (cpl_ready && delivery_queue.size() <= FLUSH_OWED_LIMIT) ? steady_cycles + 1 : 0;
       sample_completion();
       sample_delivery();
       check_credit_timing();
@@ -1061,6 +1233,7 @@ module tmu_tb;
         if (!payload_busy) payload_window_starved = 1;
       end
     end
+    path_save();
   end
 
   // reset of the block alone
@@ -1071,6 +1244,7 @@ module tmu_tb;
     rst_n = 1'b0;
     reset_low = 1;
     reset_fall_cycle = cycle;
+    path.lose();
     restart_epoch();
 
     // the neighbours drop the work they had queued for the block
@@ -1117,6 +1291,7 @@ module tmu_tb;
     c.beat = receive_beat(c.receive);
     c.gap = 0;
     c.not_before = 0;
+    c.fence = 0;
     command_busy = 1;
     command_current = c;
     cmd_valid <= 1'b1;
@@ -1134,36 +1309,76 @@ module tmu_tb;
            !completion_pending;
   endfunction
 
-  task automatic settle(string where);
+  // drained: every accepted header, command and payload beat has completed, been delivered or is stored as the model
+  // says, every credit is back, and no sweep or flush can still be running
+  function automatic bit drained(output string reason);
+    if (parser_queue.size() != 0 || beat_queue.size() != 0 || command_queue.size() != 0 || resume_queue.size() != 0 || header_busy ||
+        payload_busy || command_busy) begin
+      reason = $sformatf("%0d headers, %0d payload beats and %0d commands not accepted yet", parser_queue.size() + int'(header_busy),
+                         beat_queue.size() + int'(payload_busy), command_queue.size() + resume_queue.size() + int'(command_busy));
+      return 0;
+    end
+    if (host_state != HOST_NORMAL) begin
+      reason = (host_state == HOST_WAIT_REFUSAL) ? "host mode open, refusal awaited" : "host mode open, acceptance awaited";
+      return 0;
+    end
+    if (completion_pending || delivery_queue.size() != 0) begin
+      reason = $sformatf("%0d deliveries owed", delivery_queue.size());
+      return 0;
+    end
+    if (ring.size() != 0 && ring[0].released) begin
+      reason = $sformatf("no credit return for message %0d", ring[0].message);
+      return 0;
+    end
+
+    // a stored op shows nothing at the ports, so a reserved header or command behind it shows that its stream has moved
+    // on; the command waits for a sweep and both wait for a flush
+    if (proven_headers < board.log.headers.size() || proven_commands < board.log.commands.size()) begin
+      if (proven_headers < board.log.headers.size() && !header_fence_sent) begin
+        parser_item item;
+        item = raw_item(header_beat(3, 0, FENCE_CONTEXT, 24'd0, 32'd0, 0, '0));
+        item.fence = 1;
+        send(item);
+        header_fence_sent = 1;
+      end
+      if (proven_commands < board.log.commands.size() && !command_fence_sent) begin
+        raw_command(command_beat(2, 0, 0, FENCE_CONTEXT, 24'd0, 32'd0, 32'd0));
+        command_queue[command_queue.size() - 1].fence = 1;
+        command_fence_sent = 1;
+      end
+      reason = $sformatf("%0d headers and %0d commands not shown to have taken effect", board.log.headers.size() - proven_headers,
+                         board.log.commands.size() - proven_commands);
+      return 0;
+    end
+
+    // the model search runs again only after something happened at the ports
+    if (settled_activity != activity) begin
+      settled_activity = activity;
+      settled = board.settle(board.credits_now < 4 && head_header() >= 0);
+      settled_reason = board.failure;
+    end
+    if (!settled) begin
+      reason = settled_reason;
+      return 0;
+    end
+
+    return 1;
+  endfunction
+
+  task automatic drain(string where, int limit = DRAIN_LIMIT);
     longint start;
+    string reason;
     start = cycle;
-    while (quiet < QUIET_CYCLES) begin
+    while (!drained(reason)) begin
       @(negedge clk);
-      if (cycle - start > 400000) begin
+      if (cycle - start > limit) begin
+        board.dump();
         dump_ring();
-        $display("  hdr valid %b ready %b, cmd valid %b ready %b, cpl valid %b ready %b, crd valid %b", hdr_valid, hdr_ready, cmd_valid,
-                 cmd_ready, cpl_valid, cpl_ready, crd_valid);
-        fail($sformatf("never quiet at %s", where));
+        fail($sformatf("no drain within %0d cycles at %s: %s", limit, where, reason));
       end
     end
-    if (!board.settle(board.credits_now < 4 && head_header() >= 0)) begin
-      board.dump();
-      fail($sformatf("%s (at %s)", board.failure, where));
-    end
-    if (delivery_queue.size() != 0) fail($sformatf("%0d deliveries owed at %s", delivery_queue.size(), where));
+    if (cycle - start > longest_drain) longest_drain = cycle - start;
     if (board.states.size() > most_states) most_states = board.states.size();
-  endtask
-
-  task automatic drain(string where, int limit = 200000);
-    longint start;
-    start = cycle;
-    while (!stimulus_done()) begin
-      @(negedge clk);
-      if (cycle - start > limit)
-        fail($sformatf("stimulus stuck at %s: %0d headers, %0d beats, %0d commands queued, host state %0d, %0d deliveries owed", where,
-                       parser_queue.size(), beat_queue.size(), command_queue.size(), host_state, delivery_queue.size()));
-    end
-    settle(where);
   endtask
 
   // pacing only, until the ports have been idle for a few cycles
@@ -1237,6 +1452,7 @@ module tmu_tb;
   function automatic void report();
     $display("CHECKS completions %0d beats %0d credit returns %0d protocol %0d latency %0d reset %0d scenario %0d", check_completions,
              check_beats, check_credits, check_protocol, check_latency, check_reset, check_scenario);
+    $display("PATH cycles in step %0d, idle dlv_data checked %0d; flush pace %0d", check_path, check_idle, check_flush);
     $display("TRAFFIC headers %0d commands %0d payload beats %0d delivered beats %0d credit returns %0d", headers_accepted,
              commands_accepted, beats_accepted, beats_delivered, credit_returns);
     $display("STATUS match %0d spilled %0d returned %0d accepted %0d refused %0d error %0d; errors 1-6: %0d %0d %0d %0d %0d %0d",
@@ -1244,7 +1460,8 @@ module tmu_tb;
              error_seen[2], error_seen[3], error_seen[4], error_seen[5], error_seen[6]);
     $display("HOST entries %0d refusals %0d acceptances %0d matched by host %0d kept over a reset %0d", host_mode_entries, refusals,
              acceptances, host_matched, receives_kept);
-    $display("MODEL states at most %0d, widest search %0d", most_states, board.widest);
+    $display("MODEL states at most %0d, widest search %0d, longest drain %0d cycles, %0d fences", most_states, board.widest,
+             longest_drain, fences_seen);
   endfunction
 
   // counters the tests wait on
@@ -1924,7 +2141,7 @@ module tmu_tb;
     // receives not yet sent are dropped and returned ones kept, so the next run starts from an empty block
     command_queue.delete();
     host_keep_returns = 1;
-    drain(label, 400000);
+    drain(label);
     host_keep_returns = 0;
     expect_at_least(host_mode_entries, entries_before + 1, label);
   endtask
@@ -2201,7 +2418,7 @@ module tmu_tb;
       endcase
       while (parser_queue.size() + command_queue.size() > 200) @(negedge clk);
     end
-    drain("random traffic", 600000);
+    drain("random traffic");
     write_age_limit(14);
   endtask
 
@@ -2244,6 +2461,9 @@ module tmu_tb;
     check_latency = 0;
     check_reset = 0;
     check_scenario = 0;
+    check_path = 0;
+    check_flush = 0;
+    check_idle = 0;
     latency_worst = 0;
     latency_probes = 0;
     latency_enforced = 0;
@@ -2259,7 +2479,23 @@ module tmu_tb;
     payload_window_out = 0;
     payload_window_starved = 0;
     completion_flushed = 0;
+    completion_fence = 0;
     completion_message = -1;
+    flush_part_last = -1;
+    flush_cycle_last = 0;
+    proven_headers = 0;
+    proven_commands = 0;
+    header_fence_sent = 0;
+    command_fence_sent = 0;
+    header_fence_index = -1;
+    command_fence_index = -1;
+    fences_seen = 0;
+    activity = 0;
+    settled_activity = -1;
+    settled = 0;
+    settled_reason = "";
+    longest_drain = 0;
+    steady_cycles = 0;
     host_keep_returns = 0;
     host_think_cycles = 0;
     delivery_beat = 0;
@@ -2286,6 +2522,10 @@ module tmu_tb;
     foreach (test_name[i]) seed_value = seed_value * 131 + longint'(test_name[i]);
     rng = new(seed_value);
     board = new();
+    path = new();
+    path_header = null;
+    path_request = 0;
+    saved_valid = 0;
     init_state();
     build_tag_bins();
     cycle = 0;
