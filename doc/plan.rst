@@ -316,8 +316,14 @@ Scan and clock gating
 Every flop is a scan flop (SDFH, with QN only and no asynchronous reset),
 so the chains invert. The flops are stitched into 16 chains of
 equal length by location after placement, from ``scan_in[i]`` to
-``scan_out[i]`` on the south edge. No chain ends on the synchroniser's
-first flop. Clock gates are the kit's integrated clock gates behind
+``scan_out[i]`` on the south edge. Once the clock tree is built, each
+chain keeps its flops but is restitched one clock leaf at a time: the
+flops of a leaf follow each other, and the leaves follow the chain's
+strip north and back south. A link inside a leaf shares the whole clock
+path of its two flops, so the derates cancel on it, while a link between
+two leaves sees the derates on both branches and takes hold buffers. The
+16 chains have about 1,950 links between leaves out of 16,020. No chain
+ends on the synchroniser's first flop. Clock gates are the kit's integrated clock gates behind
 ``tmu_clock_gate``, one for each enable found in synthesis, with the test
 enable tied to ``scan_en`` so that every flop shifts. Flops and clock
 cells use LVT, and SLVT is held below 25% of the cells.
@@ -354,8 +360,13 @@ entries) replaces the estimate:
    height   sqrt(58,067 / 1.8), whole rows     = 179.55 um
    width    58,067 / 179.55, whole sites       = 323.41 um
 
-The core is 323.41 x 179.55 um (1.80:1) and the die 325.57 x 181.71 um,
-as the floorplan of run place-03 gives.
+The width is 5,989 sites (323.406 um) and the height 665 rows (179.55 um),
+1.80:1. With 1.08 um on every side the die is 325.566 x 181.71 um
+(59,159 um2). The outline is frozen at these figures: the floorplan takes
+them as fixed numbers and no longer derives them from the netlist, so that
+a later change of the netlist, such as an ECO, cannot move the outline,
+pins or macros. The floorplan reports the utilisation that the netlist
+gives inside it (46.4% for the frozen netlist).
 
 Macro band
 ~~~~~~~~~~
@@ -538,9 +549,26 @@ the port buffer. A port register placed within 20 um of its pin needs
 less than 50 ps of that, so the port paths have large margins and the
 registers can follow the pin field freely. For hold, with a minimum
 delay of 0, the pin wire and the port buffer must cover the 8 ps hold
-uncertainty and however late the port register's clock arrives against
-the mean. This is why the port branch is kept balanced and near the
-mean.
+uncertainty, the register's hold time and however late its clock
+arrives against the mean, with the late derate on that clock and the
+early one on the mean. At FF this is about 45 ps:
+
+.. code-block:: text
+
+   late derate on the register clock, 5% of ~220 ps        11 ps
+   early derate on the mean reference, 5% of ~215 ps       11 ps
+   register clock behind the mean, clock gate branch      ~10 ps
+   hold time of the scan flop's D input                     7 ps
+   hold uncertainty                                         8 ps
+   needed from the port                                   ~47 ps
+
+A BUFx2 port buffer gives about 12 ps of it, and left every input
+register with two to five hold buffers. An input that loads one
+register therefore takes a delay cell (HB4xp67, about 30 ps at FF and
+50 ps at SS) as its port buffer, which costs no cell and leaves one
+hold buffer or none. The input budgets keep more than 400 ps of margin
+with it. Inputs that fan out (the valid and ready controls) keep BUFx2,
+because a delay cell would slow their wide fanout.
 
 Internal budgets
 ~~~~~~~~~~~~~~~~

@@ -25,7 +25,7 @@ if {[info exists ::env(CTS_STEP)] && $::env(CTS_STEP) eq "shift"} {
   repair_hold -hold_margin $shift_hold_margin -max_buffer_percent $hold_buffer_share
 
   # the scan inputs get a wider margin, added before their first flop, because only this mode checks their hold and
-  # the routed tree moves them by 20 ps and more
+  # sign-off saw the routed block 35 ps below the estimate here, with a chain starting on a late clock gate
   set delays 0
   foreach port [get_ports {scan_in[*]}] {
     for {set round 0} {$round < 8} {incr round} {

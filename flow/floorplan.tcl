@@ -166,21 +166,7 @@ foreach inst $macros {
 }
 
 # as-built pin order, each edge west to east
-set pins {}
-foreach bterm [$block getBTerms] {
-  foreach bpin [$bterm getBPins] {
-    foreach box [$bpin getBoxes] {
-      set edge [expr {[$box yMax] >= [[$block getDieArea] yMax] ? "north" : ([$box yMin] <= 0 ? "south" : "side")}]
-      lappend pins [list $edge [$box xMin] [$bterm getName] [[$box getTechLayer] getName]]
-    }
-  }
-}
-set file [open $build/pin_order.txt w]
-foreach pin [lsort -index 0 [lsort -integer -index 1 $pins]] {
-  lassign $pin edge x name layer
-  puts $file [format "%s %s %s %.3f" $edge $name $layer [expr {double($x) / $dbu}]]
-}
-close $file
+write_pin_order $build/pin_order.txt
 
 # utilisation as written
 set placeable 0.0

@@ -2,17 +2,30 @@ THREADS ?= 8
 BUILD ?= build
 FLOW_HOME ?= /opt/orfs/flow
 FLOW_DIR ?= $(BUILD)/flow
-CHECK_FLOORPLAN = THREADS=$(THREADS) FLOW_HOME=$(FLOW_HOME) PLACED_DEF=$(FLOW_DIR)/3_place.def \
-  FLOORPLAN_DEF=$(FLOW_DIR)/1_floorplan.def PIN_ORDER=$(FLOW_DIR)/pin_order.txt PIN_ORDER_COMMITTED=doc/pin_order.txt \
+SHIFT_SDC ?= constraints/tmu_shift.sdc
+FUNC_SDC ?= constraints/tmu_func.sdc
+CHECK_DEF ?= $(FLOW_DIR)/3_place.def
+CHECK_PIN_ORDER ?= $(FLOW_DIR)/pin_order.txt
+CHECK_FLOORPLAN = THREADS=$(THREADS) FLOW_HOME=$(FLOW_HOME) PLACED_DEF=$(CHECK_DEF) \
+  FLOORPLAN_DEF=$(BUILD)/flow/1_floorplan.def PIN_ORDER=$(CHECK_PIN_ORDER) PIN_ORDER_COMMITTED=doc/pin_order.txt \
   openroad -no_splash -threads $(THREADS) -exit scripts/check_floorplan.tcl
 
-.PHONY: picture check-floorplan check-floorplan-bad pin-order hold-buffers
+.PHONY: picture check-floorplan check-floorplan-bad pin-order hold-buffers hold-margins
 
 # hold buffers of the final layout by the path that they delay
 hold-buffers: $(FLOW_DIR)/6_final.def scripts/hold_buffers.tcl
 	LAYOUT_DEF=$(FLOW_DIR)/6_final.def FLOW_HOME=$(FLOW_HOME) openroad -no_splash -threads $(THREADS) -exit scripts/hold_buffers.tcl \
 	  > $(FLOW_DIR)/hold_buffers.log 2>&1 || { tail -20 $(FLOW_DIR)/hold_buffers.log; exit 1; }
 	grep '^hold_buffers' $(FLOW_DIR)/hold_buffers.log
+
+# hold margins of the final layout at the ports and inside
+hold-margins: $(FLOW_DIR)/6_final.def scripts/hold_margins.tcl
+	for sdc in $(FUNC_SDC) $(SHIFT_SDC); do \
+	  THREADS=$(THREADS) FLOW_HOME=$(FLOW_HOME) FLOW_BUILD=$(FLOW_DIR) FLOW_INPUT=$(FLOW_DIR)/6_final.def FUNC_SDC=$$sdc \
+	    LAYOUT_SPEF=$(FLOW_DIR)/6_final.spef openroad -no_splash -threads $(THREADS) -exit scripts/hold_margins.tcl \
+	    || exit 1; \
+	done > $(FLOW_DIR)/hold_margins.log 2>&1 || { tail -20 $(FLOW_DIR)/hold_margins.log; exit 1; }
+	grep '^hold_margins' $(FLOW_DIR)/hold_margins.log
 
 # the committed as-built pin order, renewed from the floorplan
 pin-order: $(FLOW_DIR)/1_floorplan.def
@@ -26,7 +39,7 @@ $(FLOW_DIR)/3_place.png: $(FLOW_DIR)/3_place.def flow/picture.tcl
 	  openroad -no_splash -threads $(THREADS) -exit flow/picture.tcl > $(FLOW_DIR)/picture.log 2>&1 || { tail -20 $(FLOW_DIR)/picture.log; exit 1; }
 	test -s $@
 
-check-floorplan: $(FLOW_DIR)/3_place.def scripts/check_floorplan.tcl
+check-floorplan: $(CHECK_DEF) scripts/check_floorplan.tcl
 	$(CHECK_FLOORPLAN) > $(FLOW_DIR)/check_floorplan.log 2>&1; status=$$?; \
 	  grep -E '^(pass|MISS)|^check_floorplan' $(FLOW_DIR)/check_floorplan.log; exit $$status
 
@@ -40,8 +53,9 @@ check-floorplan-bad: $(FLOW_DIR)/3_place.def scripts/check_floorplan.tcl tests/c
 	grep -c '^MISS' $(FLOW_DIR)/check_floorplan_bad.log
 
 # SRAM clock offset and tree figures of the routed block
+CLOCK_STAGE ?= finish
 check-clock: $(FLOW_DIR)/6_final.def scripts/check_clock.py
-	python3 scripts/check_clock.py $(FLOW_DIR)/6_final_clock.rpt
+	python3 scripts/check_clock.py --stage $(CLOCK_STAGE) $(FLOW_DIR)/6_final_clock.rpt
 
 # a report whose SRAM branch arrives 50 ps ahead must fail
 check-clock-bad: scripts/check_clock.py tests/cases/clock_report_bad.rpt

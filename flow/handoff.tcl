@@ -22,7 +22,7 @@ if {$step eq "slow"} {
   write_sdc -no_timestamp $views/${design}_func.sdc
   file copy -force $build/6_final.spef $views/$design.spef
   file copy -force $build/6_final.gds $views/$design.gds
-  file copy -force $build/pin_order.txt $views/${design}_pin_order.txt
+  write_pin_order $views/${design}_pin_order.txt
 }
 
 # the timing model holds the port arcs at this corner

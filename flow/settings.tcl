@@ -91,7 +91,7 @@ set setup_margin 10
 set hold_margin 5
 set hold_buffer_share 20
 set shift_hold_margin 5
-set scan_in_hold_margin 35
+set scan_in_hold_margin 70
 set port_buffer BUFx2_ASAP7_75t_L
 set input_port_buffer HB4xp67_ASAP7_75t_L
 set hold_cells HB*xp67_ASAP7*

@@ -96,3 +96,25 @@ proc port_flops {net direction} {
   }
   return $found
 }
+
+# pins of the signal ports, each edge west to east
+proc write_pin_order {path} {
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  set pins {}
+  foreach bterm [$block getBTerms] {
+    if {[$bterm getSigType] in {POWER GROUND}} continue
+    foreach bpin [$bterm getBPins] {
+      foreach box [$bpin getBoxes] {
+        set edge [expr {[$box yMax] >= [[$block getDieArea] yMax] ? "north" : ([$box yMin] <= 0 ? "south" : "side")}]
+        lappend pins [list $edge [$box xMin] [$bterm getName] [[$box getTechLayer] getName]]
+      }
+    }
+  }
+  set file [open $path w]
+  foreach pin [lsort -index 0 [lsort -integer -index 1 $pins]] {
+    lassign $pin edge x name layer
+    puts $file [format "%s %s %s %.3f" $edge $name $layer [expr {double($x) / $dbu}]]
+  }
+  close $file
+}
