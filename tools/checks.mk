@@ -1,11 +1,12 @@
 BUILD ?= build
 FLOW_HOME ?= /opt/orfs/flow
 
-CHECKS_DIR := $(BUILD)/checks
+CHECKS_DIR ?= $(BUILD)/checks
+CHECKS_DESIGN ?= design.json
 CHECKS_THREADS := 4
-CHECKS_RTL = $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
+CHECKS_RTL = $(shell python3 -c 'import json; print(" ".join(json.load(open("$(CHECKS_DESIGN)"))["files"]))')
 CHECKS_MACRO_MODELS := rtl/macro/fakeram_256x128.v $(wildcard tb/cells/*.sv)
-CHECKS_SYNTH_NETLIST := $(BUILD)/synth/tmu.v
+CHECKS_SYNTH_NETLIST ?= $(BUILD)/synth/tmu.v
 
 # the newest netlist and DEF that the layout flow has written
 SCAN_NETLIST ?= $(shell ls -t $(BUILD)/flow/*.v 2>/dev/null | head -1)
@@ -13,7 +14,7 @@ PLACED_DEF ?= $(shell ls -t $(BUILD)/flow/*.def 2>/dev/null | head -1)
 
 CHECKS_NLDM := $(FLOW_HOME)/platforms/asap7/lib/NLDM
 CHECKS_LEF := $(FLOW_HOME)/platforms/asap7/lef
-CHECKS_CELL_MODELS := $(CHECKS_DIR)/cells/asap7_cells.v
+CHECKS_CELL_MODELS := $(BUILD)/checks/cells/asap7_cells.v
 CHECKS_VT_LEFS := $(CHECKS_LEF)/asap7_tech_1x_201209.lef $(foreach vt,L SL R,$(CHECKS_LEF)/asap7sc7p5t_28_$(vt)_1x_220121a.lef) \
   $(CHECKS_LEF)/fakeram_256x128.lef
 

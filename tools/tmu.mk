@@ -54,17 +54,17 @@ $(FLOW_DIR)/3_place.def: $(FLOW_DIR)/2_pdn.def $(call sources,place)
 	grep '^place:' $(FLOW_DIR)/3_place.log
 $(FLOW_DIR)/3_place.v: $(FLOW_DIR)/3_place.def
 
-# equivalence of the placed netlist with the RTL, scan held off
+# equivalence of a netlist with the RTL, scan held off
 # the checker refuses links and inputs in its own folder, so it runs in the real folder on copies one level down
-equivalence eqcheck: $(EQCHECK_DIR)/pass
-SOURCES_eqcheck = $(RTL_FILES)
-$(EQCHECK_DIR)/pass: $(FLOW_DIR)/3_place.v $(SYNTH_DIR)/tmu.v $(call sources,eqcheck)
-	rm -rf $(EQCHECK_DIR) && mkdir -p $(EQCHECK_DIR)/in
+# arguments: folder, RTL files, netlist, hints of the synthesis
+define equivalence_proof
+	rm -rf $(1) && mkdir -p $(1)/in
 	$(call run_logged,gatesyn ref --top tmu $(addprefix --lib ,$(SLOW_LIBS)) --remove-port scan_out \
-	  -o $(EQCHECK_DIR)/in/ref.v $(RTL_FILES),$(EQCHECK_DIR)/ref.log)
-	perl -0pe 's/,\s*scan_out\s*\)/)/; s/\bscan_out,\s*//; s/^\s*output \[15:0\] scan_out;\n//m; s/^\s*assign scan_out\[\d+\] = \S+;\n//mg' \
-	  $(FLOW_DIR)/3_place.v > $(EQCHECK_DIR)/in/net.v
-	cp -r $(SYNTH_DIR)/hints $(EQCHECK_DIR)/in/hints
+	  -o $(1)/in/ref.v $(2),$(1)/ref.log)
+	perl -0pe 's/,\s*scan_out\s*\)/)/; s/\bscan_out,\s*//; s/^\s*assign scan_out\[\d+\] = \S+;\n//mg; \
+	  s/^\s*output \[15:0\] scan_out;\n/" wire " . join(", ", map { "scan_out_removed_$$_" } 0 .. 15) . ";\n"/me; \
+	  s/\bscan_out\[(\d+)\]/scan_out_removed_$$1/g' $(3) > $(1)/in/net.v
+	cp -r $(4) $(1)/in/hints
 	{ echo "input_paths:"; \
 	  echo "  - ['in/ref.v', 'in/ref.v.boxes']"; \
 	  echo "  - ['in/net.v', 'in/ref.v.boxes']"; \
@@ -80,8 +80,42 @@ $(EQCHECK_DIR)/pass: $(FLOW_DIR)/3_place.v $(SYNTH_DIR)/tmu.v $(call sources,eqc
 	  echo "hints: ['in/hints']"; \
 	  echo "threads: $(THREADS)"; \
 	  echo "budget_wall_s: 1200"; \
-	  echo "report_json: report.json"; } > $(EQCHECK_DIR)/job.yaml
-	cd "$$(realpath $(EQCHECK_DIR))" && eqcheck --config job.yaml > eqcheck.log 2>&1; status=$$?; tail -5 eqcheck.log; exit $$status
+	  echo "report_json: report.json"; } > $(1)/job.yaml
+	cd "$$(realpath $(1))" && eqcheck --config job.yaml > eqcheck.log 2>&1; status=$$?; tail -5 eqcheck.log; exit $$status
+endef
+
+# equivalence of two netlists, the second an ECO of a layout whose synthesis differs from the first's, so that
+# registers are compared after they settle rather than one to one
+# arguments: folder, golden netlist, candidate netlist
+SCAN_OUT_OFF = perl -0pe 's/,\s*scan_out\s*\)/)/; s/\bscan_out,\s*//; s/^\s*assign scan_out\[\d+\] = \S+;\n//mg; \
+  s/^\s*output \[15:0\] scan_out;\n/" wire " . join(", ", map { "scan_out_removed_$$_" } 0 .. 15) . ";\n"/me; \
+  s/\bscan_out\[(\d+)\]/scan_out_removed_$$1/g'
+define netlist_equivalence
+	rm -rf $(1) && mkdir -p $(1)/in
+	$(SCAN_OUT_OFF) $(2) > $(1)/in/golden.v
+	$(SCAN_OUT_OFF) $(3) > $(1)/in/net.v
+	{ echo "input_paths:"; \
+	  echo "  - 'in/golden.v'"; \
+	  echo "  - 'in/net.v'"; \
+	  echo "verilog_design1_top: 'tmu'"; \
+	  echo "verilog_design2_top: 'tmu'"; \
+	  echo "liberty_files: [$(LIB_LIST)]"; \
+	  echo "mode: settled"; \
+	  echo "golden_x: free"; \
+	  echo "clock: ['clk']"; \
+	  echo "constants: {scan_en: 0}"; \
+	  echo "clock_gates: as_enables"; \
+	  echo "threads: $(THREADS)"; \
+	  echo "budget_wall_s: 1800"; \
+	  echo "report_json: report.json"; } > $(1)/job.yaml
+	cd "$$(realpath $(1))" && eqcheck --config job.yaml > eqcheck.log 2>&1; status=$$?; tail -5 eqcheck.log; exit $$status
+endef
+
+# the placed netlist against the RTL
+equivalence eqcheck: $(EQCHECK_DIR)/pass
+SOURCES_eqcheck = $(RTL_FILES)
+$(EQCHECK_DIR)/pass: $(FLOW_DIR)/3_place.v $(SYNTH_DIR)/tmu.v $(call sources,eqcheck)
+	$(call equivalence_proof,$(EQCHECK_DIR),$(RTL_FILES),$(FLOW_DIR)/3_place.v,$(SYNTH_DIR)/hints)
 	touch $@
 
 # static drop estimate of the placed grid, outside CI
