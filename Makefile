@@ -2,7 +2,7 @@ BUILD ?= build
 THREADS ?= 8
 CONFIG := signoff/tmu.toml
 
-.PHONY: all ci model signoff signoff-bench signoff-early hand-off FORCE
+.PHONY: all ci model signoff signoff-base signoff-revb own-checks signoff-bench signoff-early hand-off FORCE
 
 all: place
 
@@ -19,6 +19,8 @@ include flow/flow.mk
 include flow/pictures.mk
 include tools/checks.mk
 include tools/layout.mk
+include eco/eco.mk
+include tools/revb.mk
 include tb/bench.mk
 
 # protocol models, outside CI
@@ -54,16 +56,36 @@ ci:
 feed-points: $(FLOW_DIR)/6_final.def scripts/feed_points.py
 	python3 scripts/feed_points.py $(FLOW_DIR)/6_final.def signoff/feed_points.toml
 
-# the whole sign-off: the layout to GDS, the sign-off command, the project's
-# own checks of what the command does not measure, then the hand-off views;
-# the own checks run whatever the command's verdict, and either failure fails
-# SIGNOFF_FLAGS=--record renews runs/signoff.csv
+# the whole sign-off of both revisions: the base layout to GDS, the sign-off command, the project's own checks of
+# what the command does not measure and the hand-off views; then revision B's two ECO stages on the base layout, their
+# equivalence proofs, and the same for revision B; the own checks run whatever the command's verdict, and any
+# failure fails; SIGNOFF_FLAGS=--record renews runs/signoff.csv
 SIGNOFF_FLAGS ?=
-signoff: gds
+REVB_CONFIG := signoff/tmu-revb.toml
+REVB_VARIABLES = FLOW_DIR=$(BUILD)/revb/flow CHECKS_DIR=$(BUILD)/checks-revb CHECKS_DESIGN=designs/tmu-revb.json \
+  CHECKS_SYNTH_NETLIST=$(BUILD)/revb/synth/tmu.v HANDOFF_DIR=$(BUILD)/handoff-revb CLOCK_STAGE=eco \
+  CHECK_DEF=$(BUILD)/revb/flow/6_final.def CHECK_PIN_ORDER=$(BUILD)/handoff-revb/tmu_pin_order.txt
+
+signoff:
+	$(MAKE) signoff-base; base=$$?; $(MAKE) signoff-revb; revb=$$?; test $$base -eq 0 -a $$revb -eq 0
+
+signoff-base: gds
 	$(MAKE) feed-points
 	signoff run $(CONFIG) -D build=$(BUILD) $(SIGNOFF_FLAGS) -j $(THREADS); verdict=$$?; \
-	  $(MAKE) check-floorplan check-clock reset-check reset-check-netlist; own=$$?; \
-	  $(MAKE) vt-mix PLACED_DEF=$(FLOW_DIR)/6_final.def || own=1; \
-	  $(MAKE) scan-shift SCAN_NETLIST=$(FLOW_DIR)/6_final.v || own=1; \
-	  $(MAKE) hand-off || own=1; \
-	  echo "signoff: command exit $$verdict, own checks and views exit $$own"; test $$verdict -eq 0 -a $$own -eq 0
+	  $(MAKE) own-checks hand-off; own=$$?; \
+	  echo "signoff: base command exit $$verdict, own checks and views exit $$own"; test $$verdict -eq 0 -a $$own -eq 0
+
+signoff-revb: gds
+	$(MAKE) revb-gds revb-synth revb-equivalence; eco=$$?; \
+	  signoff run $(REVB_CONFIG) -D build=$(BUILD) $(SIGNOFF_FLAGS) -j $(THREADS); verdict=$$?; \
+	  $(MAKE) hand-off $(REVB_VARIABLES) && $(MAKE) own-checks $(REVB_VARIABLES); own=$$?; \
+	  echo "signoff: revision B ECOs and proofs exit $$eco, command exit $$verdict, own checks and views exit $$own"; \
+	  test $$eco -eq 0 -a $$verdict -eq 0 -a $$own -eq 0
+
+# the project's own checks of one revision's final layout
+own-checks:
+	$(MAKE) check-floorplan check-clock reset-check reset-check-netlist; status=$$?; \
+	  $(MAKE) vt-mix PLACED_DEF=$(FLOW_DIR)/6_final.def || status=1; \
+	  $(MAKE) scan-shift SCAN_NETLIST=$(FLOW_DIR)/6_final.v || status=1; \
+	  $(MAKE) hold-margins || status=1; \
+	  exit $$status
