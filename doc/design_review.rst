@@ -184,3 +184,145 @@ messages model and the pipeline model are the Murphi models run by
        zeros with ``dlv_last`` on ``dlv_``. The message takes one row,
        in its start bank, and one slot.
      - ``test=errors``
+
+Revision B
+----------
+
+The section Revision B of the Tiber-TMU interface, with the credit reserve
+and the reserved contexts, was reviewed in the same way against the
+requirements before its RTL patches were written. Each finding below was
+shown with a failing case, and the section was fixed as stated. U is the
+slots in use, W the withheld credits and P the parser's credits. Tests are
+runs of the revision B testbench. The credit check at every edge compares
+each return with the rule and holds P + U + W to 256 and W to at most 8 in
+every run.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 40 8 36 12
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - 1
+     - From 240 slots in use with the head message unmatched, four
+       4-slot eager headers take the ring to 256 before any advance. No
+       credit is withheld, while the requirement asks for 8 withheld as
+       long as more than 240 slots are in use.
+     - high
+     - Kept as a build-up, because a returned credit cannot be taken
+       back. The reserve is built from later head advances and meets the
+       requirement from the first 8 slots that the head passes above 240.
+       The specification states the departure and its reason.
+     - ``test=reserve`` (burst from 240: no return, a fifth header
+       rejected with code 1)
+   * - 2
+     - At 248 slots in use with 8 credits withheld the parser holds no
+       credit and cannot send even a rendezvous message, yet the section
+       said that the parser sends eager-sized messages as rendezvous
+       instead of waiting.
+     - medium
+     - The section says that the reserve only delays credits. The parser
+       falls back to rendezvous with one to three credits and waits with
+       none, as in the base block, and reaches both sooner.
+     - ``test=reserve`` (an eager message sent as rendezvous with the
+       reserve held, nothing sent at zero credits until the next return)
+   * - 3
+     - At 248 slots in use, 8 withheld and no parser credit, a one-slot
+       rendezvous header could be taken into the withheld slots or
+       rejected with code 1.
+     - medium
+     - The free slots of code 1 are 256 - U - W.
+     - ``test=reserve`` (overdraw with 8 withheld, and with none
+       withheld)
+   * - 4
+     - From 241 slots in use and 8 withheld, a 4-slot header accepted in
+       the cycle of a 2-slot advance gives a count of 2 if it is counted
+       and 10 if not, and the advance could fall anywhere within four
+       cycles of the delivery.
+     - medium
+     - The return is made four edges after the last ``dlv_`` transfer
+       that frees the head, and counts the headers that the block took
+       from its port two edges before the return, which ``hdr_ready``
+       shows.
+     - ``test=reserve`` (a header offered at every offset around a
+       return), credit check
+   * - 5
+     - Between an advance of 20 slots and its return the passed slots
+       were both withheld credits, above 8, and outside the sum
+       P + U + W = 256.
+     - low
+     - W is the reserve that the rule keeps, at most 8, and passed slots
+       leave U at the return edge of their advance.
+     - credit check in every run
+   * - 6
+     - A credit withheld at 241 slots in use is returned only when the
+       slots in use fall to 240, later than the base bound of four cycles
+       from the delivery.
+     - low
+     - The bound holds for the credits returned at once. A withheld credit
+       is returned with the return of the advance that brings the slots in
+       use to 240 or fewer.
+     - ``test=reserve`` (240 and 241 back and forth), credit check
+   * - 7
+     - Host mode starts at 245 slots in use with 8 withheld. A 4-slot
+       advance to 241 and a 1-slot advance to 240 follow, and one sentence
+       gave the second return a count of 9, another a count of 1.
+     - low
+     - Both places name the return of the advance that brings the slots
+       in use to 240 or fewer.
+     - ``test=reserve`` (host mode with withheld credits)
+   * - 8
+     - A header in context 0xFFF3 is stored in the list while the bit is
+       0, and the bit is then set. An exact post of the same key is stored
+       as posted beside it, and later operations take the two out of
+       order.
+     - high
+     - None in the block. The bit is set in the configuration after a
+       reset, before any operation in a reserved context, and a write
+       that changes it with such an operation stored leaves their order
+       unspecified until host mode flushes the stores. Starting host mode
+       when the bit rises with such entries in the list would cost about
+       40 cells and was not taken, to keep the ECO within its cell budget.
+     - ``test=reserved_context`` (the one section that writes the bit
+       with entries stored: no hang, every operation completed or
+       returned)
+   * - 9
+     - A header that matches a sweeping wildcard receive in 0xFFF3
+       arrives while the bit is 1, and the bit is cleared before the
+       final operation. Whether the header is a late candidate decided
+       between a match and two partners left stored.
+     - medium
+     - The late candidate is kept whatever the bit, and the bit is
+       applied once, at the final operation, to the sweep's best entry,
+       the list winner and the late candidate alike.
+     - ``test=reserved_context`` (bit cleared and set during a sweep)
+   * - 10
+     - A write of the bit during the sweep of a wildcard receive in a
+       reserved context returns the receive or lets it match, depending on
+       internal timing that no port shows.
+     - medium
+     - A row of the outcomes of revision B states that the order is free
+       and gives both outcomes.
+     - ``test=reserved_context`` (either outcome accepted, any other
+       refused)
+   * - 11
+     - The timing argument for the write named the operation issued before
+       the configuration header as the only one in E1 to E3, but the
+       configuration header itself is in E1.
+     - low
+     - Wording corrected. The argument holds.
+     - ``test=reserved_context`` (a write between reserved-context
+       headers issued back to back)
+   * - 12
+     - A reset with the bit at 1 clears it. A wildcard receive posted in
+       0xFFF3 before the parser writes CONTROL again goes to the list, and
+       a matching header after the write is stored beside it.
+     - low
+     - After every reset the parser writes CONTROL as its first header,
+       and the host posts no receive in a reserved context until a
+       completion of a later header shows the write in effect.
+     - ``test=reserved_context`` (reset in mid-traffic with the bit at 1,
+       the write in the first cycle after the reset ends)

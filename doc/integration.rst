@@ -144,3 +144,18 @@ flops, from ``scan_in[i]`` to ``scan_out[i]``, shifted at up to 100 MHz
 with ``scan_en`` high. ``scan_en`` also enables every clock gate, so the
 whole block shifts. The chain order is that of the netlist. In the
 functional mode ``scan_en`` must be held low.
+
+Revision B
+----------
+
+Revision B adds a credit reserve and reserved contexts (Tiber-TMU
+interface, section Revision B). It is made as two ECOs on the routed
+layout and keeps the pins, outline, macros and clock tree of the base
+block. The credit reserve withholds up to 8 credits while more than 240
+slots are in use. The receive parser then reaches the point at which a
+message needs more slots than it holds credits while up to 8 slots of the
+ring are still free, and sends eager-sized messages as rendezvous
+messages sooner than with the base block; with no credit left it waits
+for the next return, as with the base block. This use of the rendezvous
+fallback awaits the approval of the receive parser's owner. The reserved
+contexts are disabled at reset and need nothing from the chip.

@@ -554,3 +554,267 @@ Outcomes where requests meet
    * - host mode entry with operations in flight
      - operations already issued end normally; all later ones are
        handled in host mode after the flush
+
+Revision B
+----------
+
+Revision B is the base block with two changes: a credit reserve at the
+ring and reserved contexts in matching. Everything that this section does
+not change is as described above.
+
+Credit reserve
+~~~~~~~~~~~~~~
+
+In the base block every slot that the ring head passes is returned as a
+credit at once. Revision B keeps up to 8 of these credits back while more
+than 240 slots are in use. Three counts describe it.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Count
+     - Meaning
+   * - ``P``
+     - credits held by the parser (see Credits)
+   * - ``U``
+     - slots in use: the slots of accepted messages that no return has
+       passed yet
+   * - ``W``
+     - withheld credits: the credits that the rule below keeps back, at
+       most 8
+
+A message's slots are passed by the head advance that follows the release
+of the message and of every older message (see The ring). The return of
+that advance is made exactly four edges after the last ``dlv_`` transfer
+among those messages: with that transfer at edge ``d``, ``crd_valid`` is
+high at edge ``d + 4``, the return edge. At the return edge the passed
+slots leave ``U``, whether their credits are returned or withheld.
+
+The count of each return is decided from the slots in use after the
+advance, ``U'``, in which a header counts only if the block has taken it
+from its header port at edge ``d + 2`` or earlier. With ``W`` credits
+withheld before the advance and ``n`` slots passed:
+
+- If ``U'`` is more than 240, ``min(W + n, 8)`` credits are withheld after
+  the advance and ``crd_count`` is ``W + n - min(W + n, 8)``.
+- If ``U'`` is 240 or less, ``crd_count`` is ``n + W`` and nothing stays
+  withheld.
+
+A return of zero is not made, and an advance whose slots are all withheld
+leaves ``crd_valid`` low at its return edge. A return of 256 still means
+that the ring is empty. The bound of four cycles in The ring holds for the
+credits that are returned at once. A withheld credit is returned with the
+return of the advance that brings the slots in use to 240 or fewer.
+
+The block takes a header from its port at the first edge after the
+header's transfer, and after the edge that took the header before it,
+that is followed by a cycle with ``hdr_ready`` high. Without backpressure
+this is the edge right after the transfer, so a return at edge ``r``
+counts every header transferred at edge ``r - 3`` or earlier and none
+transferred later.
+
+``P`` falls at the edge of each header transfer and rises at each return
+edge. ``U`` rises by a header's slots at its transfer edge and falls at the
+return edges as above, where ``W`` changes too. Counted this way,
+``P + U + W = 256`` at every edge from the return of 256 that follows a
+reset.
+
+The reserve takes no credit back from the parser. When a header takes the
+slots in use from 240 to 241 or more, nothing changes until the head
+advances, and the reserve then builds up from the slots that later
+advances pass while more than 240 slots stay in use. A burst that takes
+the ring from 240 to 256 slots in use before any advance therefore leaves
+no credit withheld, and the parser then waits with a full ring as in the
+base block. This departs from the requirement that 8 credits are withheld
+while more than 240 slots are in use, which revision B meets only from the
+first 8 slots that the head passes above 240. The departure is kept
+because a credit that the block has returned cannot be taken back, and a
+permanent cap of 248 credits would change the return after a reset and
+the meaning of a return of 256, on which the parser relies.
+
+The slots in use fall only at return edges, so the return that takes them
+to 240 or fewer carries every withheld credit. The threshold has no
+hysteresis. Traffic that holds the slots in use near 240 can withhold and
+release the reserve many times. Each release is a single return and at
+most 8 credits are held, which delays credits but loses none. An advance
+that passes one slot from 241 to 240 in use withholds nothing, because the
+count is taken after the advance.
+
+The reserve only delays credits. The parser follows Credits as in the
+base block: a message that needs more slots than the parser holds credits
+is sent as a rendezvous message if the parser holds at least one credit,
+and otherwise the parser waits for the next return. With the reserve the
+parser reaches these points while up to 8 slots of the ring are still
+free, so it falls back to rendezvous messages, and waits, sooner than in
+the base block. The reserve never lets the parser send where the base
+block would make it wait. This use of the rendezvous fallback awaits the
+approval of the receive parser's owner.
+
+For protocol error code 1 the free slots are ``256 - U - W``, counted when
+the block takes the header from its port. A header within the parser's
+credits therefore always finds its slots, and a header beyond them is
+rejected although the withheld slots of the ring are empty.
+
+A reset of the block alone clears the reserve with the ring. The withheld
+credits are not returned by themselves. The return of 256 after the
+reset covers them, since the parser drops its credit count at the reset.
+
+Host mode leaves the reserve unchanged. Credits that are withheld on
+entry stay withheld through the flush, and are returned with the return
+of the advance that brings the slots in use to 240 or fewer, which the
+delivery of the flushed and matched messages brings about. Withheld
+credits do not count as free for the ring-head cause of host mode. The
+free slots of that cause are the parser's credits, 256 less the slots in
+use and the withheld credits. The cause is therefore seen when the
+message at the head is unmatched and the slots in use and withheld
+credits together exceed 252, for the 16 cycles given in Host mode.
+
+Reserved contexts
+~~~~~~~~~~~~~~~~~
+
+Contexts 0xFFF0 to 0xFFFF are kept for collective offload in the next
+stepping. While the CONTROL bit ``reserve_contexts`` is 1, these contexts
+are reserved, and an operation whose key has a reserved context does not
+use the overflow and wildcard list. No list entry is a candidate for it,
+and its store does not go to the list.
+
+.. list-table:: CONTROL register in revision B
+   :header-rows: 1
+
+   * - Bits
+     - Field
+     - Reset
+     - Function
+   * - 0
+     - host_request
+     - 0
+     - as in the base block
+   * - 1
+     - reserve_contexts
+     - 0
+     - 1 reserves contexts 0xFFF0 to 0xFFFF
+   * - 3:2
+     - reserved
+     - 0
+     -
+   * - 7:4
+     - age_limit
+     - 14
+     - as in the base block
+   * - 31:8
+     - reserved
+     - 0
+     -
+
+The bit is set in-band like the rest of CONTROL, by a configuration beat
+with address 0, where it is ``hdr_data[17]``. Every write to CONTROL writes
+it, and a write that sets host_request or age_limit must carry the value
+of ``reserve_contexts`` that is to be kept.
+
+.. list-table:: Operations in a reserved context
+   :header-rows: 1
+
+   * - Operation
+     - Candidates
+     - Miss
+   * - message header
+     - posted receives in the two ways of its bin, which are exact
+     - stored as unexpected in a free way of its bin; with both ways in
+       use, host mode starts and the header is spilled with age 0
+   * - exact post
+     - unexpected messages in the two ways of its bin
+     - stored as posted in a free way of its bin; with both ways in use,
+       host mode starts and the receive is returned with age 0
+   * - wildcard post
+     - none
+     - host mode starts and the receive is returned with age 0
+
+A header in a reserved context therefore matches only exact receives held
+in its bin, and neither a wildcard receive nor a receive that overflowed
+into the list. Where its bin is full it is not placed in the list but
+starts host mode as a failed store (see Host mode), as if the list were
+full.
+
+A receive matches a message only if their contexts are equal, so a
+message in a reserved context can be taken only by a receive in the same
+context. A wildcard receive in another context passes over it in its
+sweep of the unexpected messages, as in the base block, and the message
+stays stored. A wildcard receive in a reserved context takes no message:
+the best entry of its sweep, the list winner and the late candidate are
+all discarded, and because it cannot be stored in the list, it is returned
+with age 0 as the first completion of host mode. A header that arrives
+during the sweep and matches the receive is kept as its late candidate
+whatever the bit, as in the base block. The bit is applied once, when the
+final operation of the sweep decides, to the sweep's best entry, the list
+winner and the late candidate alike. If the late candidate's store fails,
+the receive is returned with age 0 as in the base block. Software should
+not post wildcard receives in reserved contexts while the bit is set,
+because each one starts host mode.
+
+Software sets the bit in the configuration that follows a reset, before
+any operation in a reserved context. It may write a new value later only
+while the block holds no message or receive in a reserved context. A
+write that changes the bit while such an operation is stored leaves the
+order of the operations in reserved contexts unspecified from the write
+until host mode has flushed the stores. An entry in a reserved context that went to
+the list while the bit was 0 is not a candidate for any operation in a
+reserved context while the bit is 1. It can therefore stay stored beside a
+partner that it matches, and a later operation can take that partner
+instead. No operation is lost and the block does not stall: every
+operation still ends in a completion, or stays stored until host mode
+hands it to the host. The block does not check for such entries when the
+bit is written, to keep the change within the cell budget of its ECO. The
+testbench writes the bit with operations in reserved contexts stored in
+one directed run only, which checks just that nothing hangs and that
+every operation is completed or returned.
+
+A reset clears ``reserve_contexts`` to 0. After every reset of the block
+the parser writes CONTROL again, with ``reserve_contexts`` and age_limit,
+as its first header. The write needs no credit and may be sent in the
+first cycle after the reset ends. The host posts no receive in a reserved
+context until that write has taken effect, which it knows from the
+completion of any header that the parser sent after the write.
+
+A write of ``reserve_contexts`` takes effect in header order, like every
+CONTROL write. The rule acts on each operation between its E1 and its
+decision at E3 (Tiber-TMU plan, section Pipeline), and the write takes
+effect one edge after the configuration header issues, at the same edge
+as age_limit. Operations issue at least two edges apart. Apart from the
+configuration header itself, the only operation in E1 to E3 at that edge
+is the one issued just before the configuration header. Its decision is
+registered at that edge with the old value, so no operation already in
+the pipeline sees the change. A wildcard receive is the exception. Its rule is applied at the final operation of its sweep,
+and headers, configuration headers among them, keep issuing during the
+sweep. The receive therefore follows the value in force when the final
+operation of its sweep issues.
+
+The base block ignores bit 1 of the CONTROL value. Revision B reads it, as
+``hdr_data[17]`` of a configuration beat. That input is already read in
+the base block as bit 9 of the context of every message header. The
+inputs that revision B leaves unread are therefore those of the base
+block, ``hdr_data[127:110]``, ``cmd_data[7:4]`` and ``cmd_data[127:112]``.
+
+Outcomes in revision B
+~~~~~~~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Case
+     - Outcome
+   * - a header taken from the port at edge ``r - 2`` and a return at
+       edge ``r``
+     - the header's slots count in the return's decision
+   * - a header taken from the port at edge ``r - 1`` or later and a
+       return at edge ``r``
+     - the header's slots do not count in the return's decision
+   * - an advance that brings the slots in use to exactly 240
+     - the return carries the passed slots and every withheld credit
+   * - a write of ``reserve_contexts`` while a wildcard receive in a
+       reserved context sweeps
+     - the order is free: the receive is either returned with age 0 as
+       the first completion of host mode, or handled as in the base block
+   * - a write of ``reserve_contexts`` while an operation in a reserved
+       context is stored
+     - the order of the operations in reserved contexts is unspecified
+       until host mode has flushed the stores (see Reserved contexts)

@@ -5,11 +5,12 @@ The ordering protocol of the match engine is checked with two Murphi
 models before the engine's RTL is complete. The messages model holds the
 block, its stores and the host as whole operations and checks host mode
 and the resume. The pipeline model holds the E0 to E4 pipeline cycle by
-cycle and checks it against a serial reference carried in its state. Both
-are explicit-state models checked by rumur, at the smallest sizes at which
-requests collide.
+cycle and checks it against a serial reference carried in its state. A
+second build of the messages model adds the ring and the credit reserve of
+revision B. All are explicit-state models checked by rumur, at the smallest
+sizes at which requests collide.
 
-Both models are built and run by ``make model``, which calls
+Both models, and the reserve build, are run by ``make model``, which calls
 ``model/Makefile.model`` from the repository root and writes into
 ``build/model``. Each model is translated to C, compiled with
 ``-O2 -mcx16`` and run with four threads and a limit of 300 seconds. The
@@ -63,6 +64,52 @@ before new ones, matching each against its own messages first.
 A completion that the host does not expect in its current phase is an
 error: a match in host mode, a spill or return after the refusal, a second
 refusal, an acceptance that it did not ask for, and every protocol error.
+
+Credit reserve
+~~~~~~~~~~~~~~
+
+With ``CREDIT_RESERVE`` set to true, ``make model`` builds
+``tmu_messages_reserve``, which adds the ring and the credits of revision
+B (Tiber-TMU interface, section Revision B). The block's 256 slots, 4
+eager slots, 8 withheld credits and threshold of 240 slots in use scale
+to 4, 2, 2 and 1. The reserve still covers an eager message, as in the
+block, so the parser can hold no credit while the withheld credits alone
+would make room for one.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Part
+     - Contents
+     - Size
+   * - ring
+     - slots taken in message order when the parser sends, released when
+       the host takes the match or spilled completion
+     - 4 slots
+   * - parser
+     - eager-sized messages of 2 slots, sent as rendezvous messages of 1
+       slot where the parser holds fewer than 2 credits
+     - 3 messages
+   * - reserve
+     - credits withheld while more than 1 slot is in use
+     - 2 credits
+   * - host
+     - as above
+     - 2 receives
+
+The head passes every released message at the head in one step, and the
+return of that step follows the rule of revision B. The ring cause of host
+mode is exact: the message at the head is stored unmatched, no header is
+queued, and the parser holds fewer than 2 credits, withheld credits not
+counted. The build has no age cause. An entry ages only with later stores
+into its table, which a one-entry store never takes, and a cause free to
+fire at any step would hide a credit deadlock. For the same reason the
+host has two receives, since with a third one a post that overflows the
+store and starts host mode would always remain.
+
+With ``CREDIT_RESERVE`` false the ring variables keep their reset values
+and the ring rules never fire, and the messages model gives the same
+states and rules as before.
 
 Pipeline model
 --------------
@@ -146,8 +193,15 @@ Properties
    * - deadlock
      - from every state the parser's messages can all end matched or
        with the host with no matching pair left, and host mode can be
-       left (liveness)
+       left (liveness); with the reserve, the parser can always send its
+       next message, and host mode can be left
      - from every state the pipeline can drain (liveness)
+   * - credits
+     - with the reserve, parser credits, slots in use and withheld credits
+       add up to the 4 slots of the ring, the slots in use are those of
+       the messages from the head to the tail, and credits are withheld
+       only while more than 1 slot is in use
+     -
 
 The order check of the messages model is stronger than MPI
 non-overtaking, since it applies across sources as well. The interface
@@ -167,18 +221,29 @@ Results
    * - messages model
      - 6,654,798
      - 17,599,868
-     - 102
+     - 91
+     - no error
+   * - messages model with the reserve
+     - 791,104
+     - 1,873,799
+     - 7
      - no error
    * - pipeline model
      - 9,978,201
      - 18,007,163
-     - 163
+     - 155
      - no error
 
 Times are for four threads on a build machine that other jobs were using and varied by
 about 15% between runs. The pipeline model needs about 1.0 GB. Each
-variant below stops at its first counterexample within 20 seconds, and
-the whole of ``make model`` takes about 6 minutes.
+variant below stops at its first counterexample within 20 seconds, except
+``RESERVE_NOT_FREE``, whose liveness failure is found after the whole
+reserve build has been explored (8 seconds). The whole of ``make model``
+takes about 6.5 minutes. With four threads the pipeline variant
+``SWEEP_AFTER_WRITE`` sometimes stops first at a read of an undefined
+message tag in its clock rule instead of its expected counterexample (2 of
+7 runs), which fails ``make model``. A rerun of that variant gives the
+expected counterexample.
 
 Counterexamples of the rules before the fixes
 ---------------------------------------------
@@ -229,6 +294,38 @@ directed test for the testbench.
        command slot. The sweep reads bin 1 before A's insert is written,
        misses A, and the wildcard enters the list while A, which arrived
        first, stays unexpected (design review, finding 4).
+
+Three constants of the reserve build each break one rule of the credit
+reserve, and ``make model`` runs them in the same way.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Constant
+     - Error
+     - Sequence
+   * - ``RESERVE_NOT_FREE``
+     - liveness: the parser cannot always send its next message
+     - Headers A and B take the four credits. A is spilled in a host-mode
+       episode and delivered, and the head passes its two slots while B
+       holds two more, so both credits are withheld. After the resume B
+       is stored, the host's last receive, of another source, is stored,
+       and header C waits for a credit. With the withheld credits counted
+       as free the ring cause sees two free slots, host mode does not
+       start and C is not sent.
+   * - ``RESERVE_RELEASED``
+     - credits are withheld at or below the threshold
+     - A and B take two slots each. A is matched and delivered while B
+       holds two slots, so its two credits are withheld. B is matched and
+       delivered, and without the release the two credits stay withheld
+       with the ring empty.
+   * - ``RESERVE_RETURNED``
+     - parser credits, slots in use and withheld credits no longer make
+       the ring
+     - As for ``RESERVE_RELEASED``, with both messages spilled in host
+       mode. When the head passes B the two withheld credits are cleared
+       without being returned, and the parser is left with 2 of the 4
+       credits.
 
 Counterexamples of the fixed rules
 ----------------------------------
@@ -310,6 +407,13 @@ messages, no protocol errors other than the resume outside host mode, and
 no reset. Each store holds one entry, so its ways and list are not
 modelled. Issue between the header and command queues is a free choice,
 which includes strict alternation.
+
+The reserve build holds slots and credits but no payload, and a
+rendezvous message differs from an eager one only in its slots. It
+returns credits in the step in which the head passes, not a cycle later,
+and it has no age cause and no reset, so the clearing of the reserve at a
+reset is not checked. The reserved contexts of revision B are not
+modelled, since the messages model has one context.
 
 The pipeline model has no host protocol after entry, whose flush is one
 step, and no completions, payload or ring. Its traffic is bounded to 4

@@ -1,6 +1,9 @@
 const
+  -- true builds the credit reserve of revision B, with its own sizes
+  CREDIT_RESERVE: false;
+
   MESSAGES: 3;
-  RECEIVES: 3;
+  RECEIVES: CREDIT_RESERVE ? 2 : 3;
   SOURCES: 2;
   STORE_CAPACITY: 1;
   HEADER_DEPTH: 4;
@@ -8,9 +11,21 @@ const
   COMPLETION_DEPTH: 6;
   COUNT_MAX: 6;
 
+  -- ring of revision B, scaled from 256 slots, 4 eager slots, 8 withheld
+  -- credits above 240 slots in use
+  RING_SLOTS: 4;
+  EAGER_SLOTS: 2;
+  RESERVE_CREDITS: 2;
+  RESERVE_THRESHOLD: 1;
+
   -- false selects the rule before the fix, to show that the model sees it
   HOLD_HEADERS_AFTER_REFUSAL: true;
   HOST_WAITS_FOR_REFUSAL: true;
+
+  -- false breaks one rule of the credit reserve
+  RESERVE_NOT_FREE: true;
+  RESERVE_RELEASED: true;
+  RESERVE_RETURNED: true;
 
 type
   message_id: 0..MESSAGES-1;
@@ -19,6 +34,7 @@ type
   rank_t: 0..STORE_CAPACITY-1;
   age_t: 0..STORE_CAPACITY;
   count_t: 0..COUNT_MAX;
+  slot_count_t: 0..RING_SLOTS;
 
   -- MESSAGES stands for a configuration write with host_request set
   header_item: 0..MESSAGES;
@@ -36,6 +52,8 @@ type
     state: message_state;
     source: source_t;
     rank: rank_t;
+    slots: 1..EAGER_SLOTS;
+    released: boolean;
   end;
 
   receive_t: record
@@ -82,6 +100,12 @@ var
   -- parser
   next_message: 0..MESSAGES;
   config_sent: boolean;
+  credits: slot_count_t;
+
+  -- ring, head in message order
+  ring_head: 0..MESSAGES;
+  used: slot_count_t;
+  withheld: 0..RESERVE_CREDITS;
 
   -- queues into and out of the block
   header_queue: array [0..HEADER_DEPTH-1] of header_item;
@@ -115,6 +139,42 @@ var
 function matches(r: receive_id; m: message_id): boolean;
 begin
   return receive[r].any_source | receive[r].source = message[m].source;
+end;
+
+-- ring
+
+function slots_in_use(): slot_count_t;
+var total: slot_count_t;
+begin
+  total := 0;
+  if CREDIT_RESERVE then
+    for m: message_id do
+      if m >= ring_head & m < next_message then
+        total := total + message[m].slots;
+      endif;
+    endfor;
+  endif;
+  return total;
+end;
+
+function head_unmatched(): boolean;
+begin
+  for m: message_id do
+    if m = ring_head & m < next_message then
+      return message[m].state = M_STORED;
+    endif;
+  endfor;
+  return false;
+end;
+
+function head_released(): boolean;
+begin
+  for m: message_id do
+    if m = ring_head & m < next_message then
+      return message[m].released;
+    endif;
+  endfor;
+  return false;
 end;
 
 procedure pair(m: message_id; r: receive_id);
@@ -412,6 +472,8 @@ begin
     message[m].state := M_UNSENT;
     undefine message[m].source;
     undefine message[m].rank;
+    undefine message[m].slots;
+    undefine message[m].released;
   endfor;
   for r: receive_id do
     receive[r].state := R_FRESH;
@@ -426,6 +488,10 @@ begin
 
   next_message := 0;
   config_sent := false;
+  credits := RING_SLOTS;
+  ring_head := 0;
+  used := 0;
+  withheld := 0;
   undefine header_queue;
   header_count := 0;
   undefine command_queue;
@@ -454,10 +520,18 @@ end;
 ruleset s: source_t do
   rule "parser sends a message"
     next_message < MESSAGES & header_count < HEADER_DEPTH
+    & (!CREDIT_RESERVE | credits > 0)
   ==>
   begin
     message[next_message].source := s;
     message[next_message].state := M_QUEUED;
+    if CREDIT_RESERVE then
+      -- eager-sized, sent as rendezvous where the credits do not cover it
+      message[next_message].slots := credits >= EAGER_SLOTS ? EAGER_SLOTS : 1;
+      message[next_message].released := false;
+      credits := credits - message[next_message].slots;
+      used := used + message[next_message].slots;
+    endif;
     header_queue[header_count] := next_message;
     header_count := header_count + 1;
     next_message := next_message + 1;
@@ -577,10 +651,62 @@ end;
 -- block, other causes of host mode
 
 rule "stored entry ages out or ring head is pinned"
-  mode = B_NORMAL & umq_count + prq_count > 0
+  !CREDIT_RESERVE & mode = B_NORMAL & umq_count + prq_count > 0
 ==>
 begin
   enter_host_mode();
+end;
+
+-- with credits the ring cause is exact, and there is no age cause: an entry
+-- ages only with later stores into its table, which a one-entry store never
+-- takes, and a free age cause would hide a credit deadlock
+rule "ring head is pinned"
+  CREDIT_RESERVE & mode = B_NORMAL & header_count = 0 & head_unmatched()
+  & (RESERVE_NOT_FREE ? credits : credits + withheld) < EAGER_SLOTS
+==>
+begin
+  enter_host_mode();
+end;
+
+-- ring head and credit return
+
+rule "ring head passes the delivered messages"
+  CREDIT_RESERVE & head_released()
+==>
+var passed: slot_count_t; open: boolean; total: 0..RING_SLOTS+RESERVE_CREDITS;
+    keep: 0..RESERVE_CREDITS;
+begin
+  passed := 0;
+  open := true;
+  for m: message_id do
+    if open & m = ring_head & m < next_message then
+      if message[m].released then
+        passed := passed + message[m].slots;
+        undefine message[m].slots;
+        undefine message[m].released;
+        ring_head := ring_head + 1;
+      else
+        open := false;
+      endif;
+    endif;
+  endfor;
+  used := used - passed;
+
+  total := withheld + passed;
+  if used > RESERVE_THRESHOLD then
+    keep := total < RESERVE_CREDITS ? total : RESERVE_CREDITS;
+    credits := credits + total - keep;
+  elsif !RESERVE_RELEASED then
+    keep := withheld;
+    credits := credits + passed;
+  elsif !RESERVE_RETURNED then
+    keep := 0;
+    credits := credits + passed;
+  else
+    keep := 0;
+    credits := credits + total;
+  endif;
+  withheld := keep;
 end;
 
 -- block, flush
@@ -712,6 +838,9 @@ begin
     endif;
     assert receive[c.receive].outstanding "unexpected: match for a receive not posted";
     receive[c.receive].outstanding := false;
+    if CREDIT_RESERVE then
+      message[c.message].released := true;
+    endif;
 
   case C_SPILLED, C_RETURNED:
     if phase = H_WAIT_ACCEPT then
@@ -728,6 +857,9 @@ begin
       pending[pending_count].message := c.message;
       undefine pending[pending_count].receive;
       message[c.message].state := M_PENDING;
+      if CREDIT_RESERVE then
+        message[c.message].released := true;
+      endif;
     else
       assert receive[c.receive].outstanding "unexpected: return of a receive not posted";
       receive[c.receive].outstanding := false;
@@ -788,18 +920,30 @@ invariant "host lists hold no matching pair"
     endforall
   endforall;
 
+invariant "parser credits, slots in use and withheld credits make the ring"
+  credits + used + withheld = RING_SLOTS & used = slots_in_use();
+
+invariant "credits are withheld only above the threshold"
+  withheld > 0 -> used > RESERVE_THRESHOLD;
+
+-- without the age cause a message that no receive matches may stay stored,
+-- so the reserve build checks instead that the parser keeps sending
+liveness "the parser can always send its next message"
+  !CREDIT_RESERVE | next_message = MESSAGES;
+
 liveness "every message can end matched or with the host"
-  next_message = MESSAGES & config_sent & header_count = 0
-  & completion_count = 0 & pending_count = 0
-  & (forall m: message_id do
-       message[m].state = M_MATCHED | message[m].state = M_HELD
-     endforall)
-  & (forall m: message_id do
-       forall r: receive_id do
-         (message[m].state = M_HELD & receive[r].posted
-          & receive[r].state != R_MATCHED) -> !matches(r, m)
-       endforall
-     endforall);
+  CREDIT_RESERVE
+  | (next_message = MESSAGES & config_sent & header_count = 0
+     & completion_count = 0 & pending_count = 0
+     & (forall m: message_id do
+          message[m].state = M_MATCHED | message[m].state = M_HELD
+        endforall)
+     & (forall m: message_id do
+          forall r: receive_id do
+            (message[m].state = M_HELD & receive[r].posted
+             & receive[r].state != R_MATCHED) -> !matches(r, m)
+          endforall
+        endforall));
 
 -- host mode entered with empty stores and no traffic stays idle until the
 -- next header or post, which is spilled or returned and starts the resume
