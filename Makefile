@@ -38,7 +38,7 @@ signoff-early: $(FLOW_DIR)/3_place.def
 # the landing checks: sources, the flow through placement, equivalence,
 # early sign-off, the floorplan and scan targets and the project's own checks
 CI_STEPS := signoff-bench place equivalence signoff-early check-floorplan check-floorplan-bad \
-  reset-check vt-mix scan-shift checks-fail-demo check-clock-bad bench-drain-bad
+  reset-check vt-mix scan-shift checks-fail-demo check-clock-bad bench-drain-bad revb-ci
 ci:
 	@passed=0; failed=0; \
 	for step in $(CI_STEPS); do \

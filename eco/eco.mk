@@ -17,7 +17,7 @@ revb_copy = rm -rf $(REVB_DIR)/$(1) && mkdir -p $(REVB_DIR)/$(1) && cp -r rtl tb
     patch -p1 -F 0 -N -s --no-backup-if-mismatch -d $(REVB_DIR)/$(1) < $$patch || { echo "$(1): $$patch does not apply"; exit 1; }; \
   done
 
-.PHONY: revb-sources revb-bench
+.PHONY: revb-sources revb-bench revb-ci
 
 revb-sources: $(REVB_DIR)/sources.done
 $(REVB_DIR)/sources.done: $(call revb_sources,revb)
@@ -28,3 +28,7 @@ $(REVB_DIR)/sources.done: $(call revb_sources,revb)
 # sign-off of the revision B sources: lock, design, bench, coverage and mutants
 revb-bench: revb-sources
 	signoff run signoff/tmu-revb.toml --only lock,design,bench,coverage,mutants --out $(BUILD)/signoff-revb-bench
+
+# the landing checks of revision B's sources: lock, design and bench
+revb-ci: revb-sources
+	signoff run signoff/tmu-revb.toml --only lock,design,bench --out $(BUILD)/signoff-revb-ci

@@ -17,7 +17,7 @@ proc is_hold {inst} {
 proc origin {net} {
   while 1 {
     if {[llength [$net getBTerms]]} {
-      return port
+      return [expr {[string match scan_in* [[lindex [$net getBTerms] 0] getName]] ? "scan port" : "port"}]
     }
     set driver ""
     foreach iterm [$net getITerms] {
@@ -31,7 +31,7 @@ proc origin {net} {
     if {![is_hold $driver]} {
       set master [[$driver getMaster] getName]
       if {[string match port_buffer* [$driver getName]]} {
-        return port
+        return [origin [[$driver findITerm A] getNet]]
       }
       if {[string match SDFH* $master]} {
         return flop
@@ -78,7 +78,9 @@ foreach inst [$block getInsts] {
   if {"sram" in $to} {
     set class "SRAM pins"
   } elseif {$from eq "port"} {
-    set class "input ports"
+    set class "north input ports"
+  } elseif {$from eq "scan port"} {
+    set class "scan inputs"
   } elseif {$to eq "scan"} {
     set class "scan links"
   } else {
