@@ -10,8 +10,13 @@ and the design and its derivations in the Tiber-TMU plan.
 Views
 -----
 
-``make hand-off`` writes the views from the final database under
-``build/handoff/``. The figures below come from run signoff-03.
+The block is handed off in two revisions, the base block and revision B,
+which adds two functional changes as ECOs on the base layout (section
+Revision B). ``make signoff`` writes the views of each from its final
+database, those of the base under ``build/handoff/`` and those of
+revision B under ``build/handoff-revb/``, with the same file names. Both
+revisions have the same outline, pins, pin order, macros, grid and clock
+tree, so the abstract and the pin order are the same for both.
 
 .. list-table::
    :header-rows: 1
@@ -26,7 +31,8 @@ Views
        threshold layers over the whole block
    * - ``tmu_slow.lib``, ``tmu_fast.lib``
      - timing models at SS (0.63 V) and FF, with the clock tree and the
-       extracted wires of the block inside
+       extracted wires of the block inside, each written in a session of
+       its own corner
    * - ``tmu.v``
      - the final netlist, without fill and tap cells
    * - ``tmu.spef``
@@ -35,7 +41,8 @@ Views
      - the block's constraints in the functional and scan-shift modes,
        with the port budgets worked out on the built tree
    * - ``tmu_pin_order.txt``
-     - the as-built order of the north pins
+     - the as-built pin order of every edge, west to east, written from
+       the final layout; it equals the committed ``doc/pin_order.txt``
 
 The timing models leave out the block's path exceptions that use
 ``-through`` or ``-to``, so they may be slightly pessimistic. Paths through
@@ -65,9 +72,10 @@ interleaved. The block was signed off with each rail fed from bump pads about
 both directions (``VDD`` pads centred at x, y = 25 + 50i, 25 + 50j um,
 ``VSS`` at 50 + 50i, 50 + 50j um), with each M9 strap of the rail fed
 along its length under each pad. The static drop with these feeds is
-1.06% on ``VDD`` and 1.84% on ``VSS``, against 3%, at 106.5 mW on the
+1.05% on ``VDD`` and 1.86% on ``VSS``, against 3%, at 109.4 mW on the
 workload at the typical corner, of which the SRAMs take the 5 mW per
-macro of the specification's estimate. A chip grid that feeds the block
+macro of the specification's estimate (run signoff-06; revision B gives
+the same). A chip grid that feeds the block
 from fewer points must take the drop again.
 
 Clock
@@ -84,19 +92,23 @@ balances against, is:
      - Mean register arrival
      - Register skew
    * - SS
-     - 368 ps
-     - 32 ps
+     - 381 ps
+     - 33 ps
    * - TT
-     - 268 ps
+     - 279 ps
      - not reported
    * - FF
-     - 213 ps
-     - 20 ps
+     - 221 ps
+     - 21 ps
 
-The interface registers along the north edge lie within 14 ps of the
-mean at SS and 9 ps at FF. The twelve SRAM clock pins are on an early
-branch, 93 to 112 ps ahead of the mean at FF, which the chip does not
-see.
+The mean arrivals are the sign-off command's (run signoff-06, and the
+same in revision B), the skews those of the final layout's own report.
+The interface registers along the north edge lie within 15 ps of the
+mean at SS and 10 ps at FF. The twelve SRAM clock pins are on an early
+branch, 104 to 120 ps ahead of the mean at FF, which the chip does not
+see. The figures are those of the final layout of run signoff-06 and are
+the same in revision B, whose one new register joins an existing clock
+gate's leaf.
 
 Timing at the ports
 -------------------
@@ -131,6 +143,45 @@ chip may spend outside it.
 The budgets assume a BUFx2 driver and a 4 fF load at each port. In scan
 shift at 100 MHz every port has a 2 ns budget.
 
+Hold margins
+~~~~~~~~~~~~
+
+The minimum input and output delays are 0 ps from the mean arrival, as
+the specification gives them. The block keeps these hold margins on its
+own extracted wires (``make hold-margins``, run signoff-06), which the
+chip's flat timing starts from; a block's hold inside flat timing of the
+whole chip can read a few picoseconds worse than alone.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Paths
+     - FF
+     - SS
+   * - north inputs to their registers
+     - 12.1 ps
+     - 37.7 ps
+   * - registers to north outputs
+     - 34.4 ps
+     - 70.4 ps
+   * - register to register, functional mode
+     - 8.6 ps
+     - 10.5 ps
+   * - SRAM inputs
+     - 79.3 ps
+     - 185.7 ps
+   * - scan inputs to the first flop of each chain, scan shift
+     - 53.6 ps
+     - 101.9 ps
+   * - register to register, scan shift
+     - 9.3 ps
+     - 28.8 ps
+
+The sign-off command, with its own extraction, reads the worst hold of
+the base block as 8.3 ps at FF in both modes. A north input that loads
+one register has a delay cell as its port buffer, so its hold margin does
+not rest on the chip's wire to the pin.
+
 Reset and test
 --------------
 
@@ -142,20 +193,44 @@ Tiber-TMU interface, section Reset.
 Every flop of the block is on one of 16 scan chains of 1,001 or 1,002
 flops, from ``scan_in[i]`` to ``scan_out[i]``, shifted at up to 100 MHz
 with ``scan_en`` high. ``scan_en`` also enables every clock gate, so the
-whole block shifts. The chain order is that of the netlist. In the
-functional mode ``scan_en`` must be held low.
+whole block shifts. The chain order is that of the netlist: each chain
+runs through its flops one clock leaf at a time. In revision B chain 4
+holds one flop more, 1,002. In the functional mode ``scan_en`` must be held
+low.
 
 Revision B
 ----------
 
 Revision B adds a credit reserve and reserved contexts (Tiber-TMU
-interface, section Revision B). It is made as two ECOs on the routed
-layout and keeps the pins, outline, macros and clock tree of the base
-block. The credit reserve withholds up to 8 credits while more than 240
-slots are in use. The receive parser then reaches the point at which a
-message needs more slots than it holds credits while up to 8 slots of the
-ring are still free, and sends eager-sized messages as rendezvous
-messages sooner than with the base block; with no credit left it waits
-for the next return, as with the base block. This use of the rendezvous
-fallback awaits the approval of the receive parser's owner. The reserved
-contexts are disabled at reset and need nothing from the chip.
+interface, section Revision B). It is made as two ECOs on the routed base
+layout, and keeps the pins and their order, outline, macros, grid and
+clock tree of the base block: 136 cells are added and 23 removed, no
+cell of the base moves, and the one new flop joins an existing clock
+gate's leaf and scan chain. Its views replace the base block's one for
+one.
+
+The credit reserve withholds up to 8 credits while more than 240 slots
+are in use. The receive parser then reaches the point at which a message
+needs more slots than it holds credits while up to 8 slots of the ring
+are still free, and sends eager-sized messages as rendezvous messages
+sooner than with the base block; with no credit left it waits for the
+next return, as with the base block. The parser's count of credits,
+the slots in use and the withheld credits always add up to 256, and a
+return of 256 still means that the ring is empty. This use of the
+rendezvous fallback awaits the approval of the receive parser's owner.
+
+The reserved contexts are enabled by ``reserve_contexts``, bit 1 of the
+CONTROL register, which the in-band configuration packet writes as
+``hdr_data[17]`` of a configuration header with address 0. It is 0 after
+reset, so revision B behaves as the base block until software sets it.
+Software sets it in the configuration that follows each reset, before any
+operation in contexts 0xFFF0 to 0xFFFF, and every later write to CONTROL
+must carry it. The bit needs nothing from the chip. ``hdr_data[17]`` is
+read in the base block already, so the list of unread inputs is the
+same for both revisions.
+
+Timing of revision B is the base block's except on the paths that the
+ECOs touched: its worst setup slack at SS, 62.4 ps against the base's
+89.9 ps, is on the credit reserve's paths from ``head_q`` into the ring
+manager's stall flag and free count. Hold, the port budgets and the clock
+figures are those of the base block.

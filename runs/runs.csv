@@ -17,3 +17,12 @@ route-04,2026-12-20,686c267,finish,145.1,0.0,5.7,0,0,11740
 signoff-03,2026-12-21,75c9c78,signoff,152.4,0.0,4.6,0,0,11747
 mutants-01,2026-12-21,bd110f7,bench,-,-,-,-,-,-
 signoff-04,2026-12-21,4535d2d,signoff,152.4,0.0,4.6,0,0,11747
+route-05-e3,2026-12-21,34c2766,finish,83.4,0.0,8.0,0,0,10947
+route-05-e4,2026-12-21,9df5b32,finish,103.3,0.0,8.6,0,0,10939
+mutants-02,2026-12-21,6b2285a,bench,-,-,-,-,-,-
+signoff-05,2026-12-21,6b2285a,signoff,110.8,0.0,0.9,0,0,10947
+route-05-e5,2026-12-21,81f6523,finish,81.3,0.0,8.7,0,0,10924
+eco-01,2026-12-21,8f2ab71,eco,47.5,0.0,8.7,0,0,-
+eco-02,2026-12-21,8f2ab71,eco,47.5,0.0,8.7,0,0,-
+signoff-06,2026-12-21,9139cdb,signoff,89.9,0.0,8.3,0,0,10931
+signoff-revb-01,2026-12-21,8f2ab71,signoff,62.4,0.0,8.3,0,0,10942
