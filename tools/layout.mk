@@ -66,7 +66,8 @@ $(FLOW_DIR)/6_final.gds: $(FLOW_DIR)/6_final.def $(call layout_sources,gds)
 	  -r flow/merge_gds.py,$(FLOW_DIR)/6_final_gds.log)
 	grep "^gds" $(FLOW_DIR)/6_final_gds.log && test -s $@
 
-# hand-off views: one session for each corner's timing model and one for the shift constraints
+# hand-off views: one session for the corner-free views, one for each corner's timing model (that
+# corner alone loaded) and one for the shift constraints
 HANDOFF_DIR ?= $(BUILD)/handoff
 SOURCES_handoff = flow/handoff.tcl $(LAYOUT_COMMON) $(SHIFT_SDC)
 handoff_step = $(call layout_logged,$(LAYOUT_ENV) $(2) FLOW_INPUT=$(FLOW_DIR)/6_final.def HANDOFF_DIR=$(HANDOFF_DIR) HANDOFF_STEP=$(1) \
@@ -74,6 +75,7 @@ handoff_step = $(call layout_logged,$(LAYOUT_ENV) $(2) FLOW_INPUT=$(FLOW_DIR)/6_
 hand-off: $(HANDOFF_DIR)/tmu_fast.lib
 $(HANDOFF_DIR)/tmu_fast.lib: $(FLOW_DIR)/6_final.gds $(call layout_sources,handoff)
 	mkdir -p $(HANDOFF_DIR)
+	$(call handoff_step,views,)
 	$(call handoff_step,slow,)
 	$(call handoff_step,fast,)
 	$(call handoff_step,shift,FUNC_SDC=$(SHIFT_SDC))
