@@ -31,8 +31,8 @@ tree, so the abstract and the pin order are the same for both.
        threshold layers over the whole block
    * - ``tmu_slow.lib``, ``tmu_fast.lib``
      - timing models at SS (0.63 V) and FF, with the clock tree and the
-       extracted wires of the block inside, each written in a session of
-       its own corner
+       extracted wires of the block inside, each written in a session
+       that loads its own corner alone
    * - ``tmu.v``
      - the final netlist, without fill and tap cells
    * - ``tmu.spef``
@@ -43,6 +43,15 @@ tree, so the abstract and the pin order are the same for both.
    * - ``tmu_pin_order.txt``
      - the as-built pin order of every edge, west to east, written from
        the final layout; it equals the committed ``doc/pin_order.txt``
+
+Views written before this was so (release 1.0 as first declared, on
+commit 28bb0a8) were made in sessions that loaded both corners: their
+FF model gave the SS minimum period of the clock (985.4 ps for the base
+and 1,019.2 ps for revision B, where the FF corner alone gives 571.1 ps);
+every port arc and every other view was the same, byte for byte. The
+views of both revisions were written again from the final layouts of runs
+signoff-06 and signoff-revb-01 and compared so. Leaving out the
+constraints' driving cells changed no arc of either base model.
 
 The timing models leave out the block's path exceptions that use
 ``-through`` or ``-to``, so they may be slightly pessimistic. Paths through

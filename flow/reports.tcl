@@ -93,7 +93,7 @@ proc drc_markers {file} {
 }
 
 proc read_extraction {spef} {
-  foreach corner {slow fast} {
+  foreach corner $::flow_corners {
     read_spef -corner $corner $spef
   }
 }

@@ -11,8 +11,15 @@ read_lef $platform/lef/$macro_master.lef
 
 # corners
 # the SRAM has one typical view, which both corners take
-define_corners slow fast
-foreach corner {slow fast} code {SS FF} {
+# a session that writes one corner's timing view loads that corner alone: with both loaded,
+# the fast corner's clock latency is taken partly from the slow one
+set ::flow_corners {slow fast}
+if {[info exists ::env(FLOW_CORNERS)]} {
+  set ::flow_corners $::env(FLOW_CORNERS)
+}
+define_corners {*}$::flow_corners
+foreach corner $::flow_corners {
+  set code [dict get {slow SS fast FF} $corner]
   foreach vt $logic_vts {
     read_liberty -corner $corner $platform/lib/NLDM/asap7sc7p5t_SIMPLE_${vt}_${code}_nldm_211120.lib.gz
     read_liberty -corner $corner $platform/lib/NLDM/asap7sc7p5t_AO_${vt}_${code}_nldm_211120.lib.gz
