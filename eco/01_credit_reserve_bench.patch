@@ -234,7 +234,7 @@ a burst, the counting edge, host mode and a reset with credits withheld.
    endfunction
  
    // counters the tests wait on
-@@ -2103,6 +2174,229 @@
+@@ -2132,6 +2203,229 @@
      drain("matching after the ring drained");
    endtask
  
@@ -464,7 +464,7 @@ a burst, the counting edge, host mode and a reset with credits withheld.
    // host mode by the stamp threshold
    // each batch of receives ends with a reserved-opcode command: its error completion shows that every receive of the batch
    // is stored before the batch's headers go out, so the old entry's age is exact
-@@ -2468,6 +2762,9 @@
+@@ -2497,6 +2791,9 @@
      latency_probes = 0;
      latency_enforced = 0;
      credit_returns = 0;
@@ -474,7 +474,7 @@ a burst, the counting edge, host mode and a reset with credits withheld.
      most_states = 0;
      match_window = 0;
      match_window_cycles = 0;
-@@ -2555,7 +2852,6 @@
+@@ -2584,7 +2881,6 @@
      reset_low = 0;
      reset_rise_cycle = cycle;
      ring[0].released_at = cycle;
@@ -482,7 +482,7 @@ a burst, the counting edge, host mode and a reset with credits withheld.
      awaiting_first_access = 1;
      first_access_check = 0;
  
-@@ -2572,6 +2868,7 @@
+@@ -2601,6 +2897,7 @@
        "wildcard": test_wildcard();
        "host_list": test_host_list();
        "host_ring": test_host_ring();

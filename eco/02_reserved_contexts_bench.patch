@@ -252,7 +252,7 @@ reserved entries stored, judged at the ports only.
    endfunction
  
    // counters the tests wait on
-@@ -2397,6 +2439,275 @@
+@@ -2426,6 +2468,275 @@
      reserve_reset(16'h0F40);
    endtask
  
@@ -528,7 +528,7 @@ reserved entries stored, judged at the ports only.
    // host mode by the stamp threshold
    // each batch of receives ends with a reserved-opcode command: its error completion shows that every receive of the batch
    // is stored before the batch's headers go out, so the old entry's age is exact
-@@ -2764,6 +3075,11 @@
+@@ -2793,6 +3104,11 @@
      credit_returns = 0;
      fallbacks = 0;
      reserve_releases = 0;
@@ -540,7 +540,7 @@ reserved entries stored, judged at the ports only.
      withheld_most = 0;
      most_states = 0;
      match_window = 0;
-@@ -2869,6 +3185,7 @@
+@@ -2898,6 +3214,7 @@
        "host_list": test_host_list();
        "host_ring": test_host_ring();
        "reserve": test_reserve();

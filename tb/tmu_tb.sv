@@ -1854,6 +1854,35 @@ module tmu_tb;
     headers_ahead_of_sweeps(16'h0640);
     wide_wildcard_keys(16'h0650);
     wildcards_on_the_list(16'h0660);
+    sweep_under_completion_hold(16'h0670);
+  endtask
+
+  // a sweep that stops while the completion queue has no space, with a bin still to visit: the host holds completions
+  // while headers matched by exact receives fill the queue, and the oldest matching message lies in the last bin
+  task automatic sweep_under_completion_hold(bit [15:0] context_id);
+    bit [15:0] exact_context;
+    exact_context = context_id + 1;
+    empty_block("before a sweep under held completions");
+
+    // the oldest match in bin 250, stored messages of another source in every third bin between, a younger match in bin 2
+    send(rendezvous_item(context_id, 24'd5, tag_in_bin(context_id, 24'd5, 250, 0), 0));
+    for (int b = 6; b < 246; b += 3) send(rendezvous_item(context_id, 24'd9, tag_in_bin(context_id, 24'd9, b, 0), b));
+    send(rendezvous_item(context_id, 24'd5, tag_in_bin(context_id, 24'd5, 2, 0), 1));
+    for (int i = 0; i < 12; i++) void'(post(exact_context, 24'd1, 32'(3000 + i)));
+    drain("bins and exact receives for a sweep under held completions");
+
+    completion_hold = 1;
+    void'(post(context_id, 24'd5, 32'd0, 0, 1));
+    wait_count(COUNT_COMMANDS, commands_accepted + 1, "wildcard accepted");
+    for (int i = 0; i < 12; i++) send(rendezvous_item(exact_context, 24'd1, 32'(3000 + i), i));
+    wait_cycles(400);
+    completion_hold = 0;
+    drain("sweep under held completions");
+
+    // the younger match and the stored messages of the other source are taken by exact receives
+    void'(post(context_id, 24'd5, tag_in_bin(context_id, 24'd5, 2, 0)));
+    for (int b = 6; b < 246; b += 3) void'(post(context_id, 24'd9, tag_in_bin(context_id, 24'd9, b, 0)));
+    drain("bins of the sweep under held completions received");
   endtask
 
   // wildcard receives that take a message from the list, found by the sweep or arriving late, and a late message that
