@@ -26,3 +26,6 @@ eco-01,2026-12-21,8f2ab71,eco,47.5,0.0,8.7,0,0,-
 eco-02,2026-12-21,8f2ab71,eco,47.5,0.0,8.7,0,0,-
 signoff-06,2026-12-21,9139cdb,signoff,89.9,0.0,8.3,0,0,10931
 signoff-revb-01,2026-12-21,8f2ab71,signoff,62.4,0.0,8.3,0,0,10942
+signoff-release-01,2026-12-21,53f5377,release,89.9,0.0,8.3,0,0,10931
+signoff-release-01-revb,2026-12-21,53f5377,release,62.4,0.0,8.3,0,0,10942
+mutants-03,2026-12-21,2210cb2,bench,-,-,-,-,-,-
