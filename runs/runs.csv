@@ -30,3 +30,6 @@ signoff-release-01,2026-12-21,53f5377,release,89.9,0.0,8.3,0,0,10931
 signoff-release-01-revb,2026-12-21,53f5377,release,62.4,0.0,8.3,0,0,10942
 mutants-03,2026-12-21,2210cb2,bench,-,-,-,-,-,-
 drc-seed-01,2026-12-21,53f5377,drc,-,-,-,-,0,-
+signoff-07,2026-12-21,d37d4a1,signoff,89.9,0.0,8.3,0,0,10931
+signoff-07-revb,2026-12-21,d37d4a1,signoff,62.4,0.0,8.3,0,0,10942
+drc-seed-02,2026-12-21,d37d4a1,drc,-,-,-,-,0,-
