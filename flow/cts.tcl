@@ -106,6 +106,17 @@ foreach inst [$block getInsts] {
 }
 puts "cts: [llength $sram_pins] SRAM clock pins taken off [$root_net getName]"
 
+# spare flops off the tree as well, so that the builder sees the logic's registers alone; each is hung on the
+# nearest leaf of the free-running tree once it is built
+set spare_clock_pins {}
+foreach inst [$block getInsts] {
+  if {[string match spare_*_0 [$inst getName]]} {
+    set iterm [$inst findITerm CLK]
+    $iterm disconnect
+    lappend spare_clock_pins $iterm
+  }
+}
+
 # register tree
 # the skew bound keeps the builder from spending skew on timing, which would move the port registers off the mean
 clock_tree_synthesis -buf_list $clock_buffers -root_buf $clock_root_buffer \
@@ -124,6 +135,54 @@ if {$direct} {
   insert_buffer -net [$root_net getName] -buffer_cell $clock_root_buffer -buffer_name clock_root -net_name clock_root
   puts "cts: $direct registers on the clock port, buffered"
 }
+
+# spare flops on the nearest free-running leaf: a tree buffer that drives registers and reaches the clock port
+# through buffers alone
+proc clock_reaches_port {net} {
+  if {[llength [$net getBTerms]]} {
+    return 1
+  }
+  foreach iterm [$net getITerms] {
+    if {![$iterm isOutputSignal]} continue
+    set inst [$iterm getInst]
+    if {![string match BUF* [[$inst getMaster] getName]]} {
+      return 0
+    }
+    return [clock_reaches_port [[$inst findITerm A] getNet]]
+  }
+  return 0
+}
+set leaves {}
+foreach inst [$block getInsts] {
+  if {![string match clkbuf_* [$inst getName]]} continue
+  set net [[$inst findITerm Y] getNet]
+  set registers 0
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal] && [string match SDFH* [[[$iterm getInst] getMaster] getName]]} {
+      incr registers
+    }
+  }
+  if {$registers && [clock_reaches_port $net]} {
+    lappend leaves [list $net {*}[$inst getLocation]]
+  }
+}
+if {![llength $leaves]} {
+  error "cts: no free-running leaf for the spare flops"
+}
+foreach iterm $spare_clock_pins {
+  lassign [[$iterm getInst] getLocation] x y
+  set best ""
+  foreach leaf $leaves {
+    lassign $leaf net lx ly
+    set distance [expr {abs($lx - $x) + abs($ly - $y)}]
+    if {$best eq "" || $distance < $best_distance} {
+      set best $net
+      set best_distance $distance
+    }
+  }
+  $iterm connect $best
+}
+puts "cts: [llength $spare_clock_pins] spare flops hung on [llength $leaves] free-running leaves"
 
 # SRAM branch
 # a buffer for each channel, where the two clock pins of a pair face each other, one for the channels on each side

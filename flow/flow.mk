@@ -6,7 +6,8 @@ SHIFT_SDC ?= constraints/tmu_shift.sdc
 FUNC_SDC ?= constraints/tmu_func.sdc
 CHECK_DEF ?= $(FLOW_DIR)/3_place.def
 CHECK_PIN_ORDER ?= $(FLOW_DIR)/pin_order.txt
-CHECK_FLOORPLAN = THREADS=$(THREADS) FLOW_HOME=$(FLOW_HOME) PLACED_DEF=$(CHECK_DEF) \
+SPARES_USED ?=
+CHECK_FLOORPLAN = THREADS=$(THREADS) FLOW_HOME=$(FLOW_HOME) PLACED_DEF=$(CHECK_DEF) SPARES_USED=$(SPARES_USED) \
   FLOORPLAN_DEF=$(BUILD)/flow/1_floorplan.def PIN_ORDER=$(CHECK_PIN_ORDER) PIN_ORDER_COMMITTED=doc/pin_order.txt \
   openroad -no_splash -threads $(THREADS) -exit scripts/check_floorplan.tcl
 
@@ -47,7 +48,8 @@ check-floorplan: $(CHECK_DEF) scripts/check_floorplan.tcl
 check-floorplan-bad: $(FLOW_DIR)/3_place.def scripts/check_floorplan.tcl tests/cases/check_floorplan_bad.tcl
 	CHECK_EDITS=tests/cases/check_floorplan_bad.tcl $(CHECK_FLOORPLAN) > $(FLOW_DIR)/check_floorplan_bad.log 2>&1; \
 	  test $$? -eq 1 || { echo "check_floorplan passed a broken layout"; exit 1; }
-	for miss in 'settings: die' 'settings: signals' 'pair prq' 'keep-out' 'north edge' 'east and west' 'chains from scan_in' 'flops on a chain'; do \
+	for miss in 'settings: die' 'settings: signals' 'pair prq' 'keep-out' 'north edge' 'east and west' 'chains from scan_in' 'flops on a chain' \
+	  'spare groups' 'spare cell places' 'spare inputs' 'spare flops on' 'spare reach'; do \
 	  grep -q "^MISS.*$$miss" $(FLOW_DIR)/check_floorplan_bad.log || { echo "check_floorplan did not report: $$miss"; exit 1; }; \
 	done
 	grep -c '^MISS' $(FLOW_DIR)/check_floorplan_bad.log

@@ -38,6 +38,12 @@ scan_stitch
 
 # timing-driven placement from there, with the chains in
 global_placement -timing_driven -incremental -density $place_density
+
+# spare groups on the free sites nearest their lattice points, fixed from here on, their flops added to the chains;
+# the logic keeps its places but for legalisation around them
+spare_insert
+hold_spares
+scan_insert [lmap inst [$block getInsts] { expr {[string match spare_*_0 [$inst getName]] ? $inst : [continue]} }]
 estimate_parasitics -placement
 
 # every endpoint timed in the functional mode

@@ -157,7 +157,7 @@ proc scan_loads {net} {
     set master [[$inst getMaster] getName]
     if {[string match SDFH* $master] && [[$iterm getMTerm] getName] eq "SI"} {
       lappend found $iterm
-    } elseif {[regexp {^(BUF|INV|HB)} $master]} {
+    } elseif {[regexp {^(BUF|INV|HB|CKINV)} $master]} {
       lappend found {*}[scan_loads [[$inst findITerm Y] getNet]]
     }
   }
@@ -204,7 +204,7 @@ proc scan_end {chain} {
     }
     set inst [$driver getInst]
     set loads [llength [lmap iterm [$net getITerms] { expr {[$iterm isInputSignal] ? 1 : [continue]} }]]
-    if {![regexp {^(BUF|HB|INV)} [[$inst getMaster] getName]] || $loads + [llength [$net getBTerms]] != 1} {
+    if {![regexp {^(BUF|INV|HB|CKINV)} [[$inst getMaster] getName]] || $loads + [llength [$net getBTerms]] != 1} {
       return $end
     }
     set end [$inst findITerm A]
@@ -290,7 +290,7 @@ proc scan_restitch_by_leaf {} {
   while {$again} {
     set again 0
     foreach inst [$block getInsts] {
-      if {![regexp {^(BUF|INV)} [[$inst getMaster] getName]] || [$inst isDoNotTouch]} continue
+      if {![regexp {^(BUF|INV|CKINV)} [[$inst getMaster] getName]] || [$inst isDoNotTouch]} continue
       set net [[$inst findITerm Y] getNet]
       if {$net ne "NULL" && ([llength [$net getBTerms]] || [llength [lmap iterm [$net getITerms] { expr {[$iterm isInputSignal] ? 1 : [continue]} }]])} continue
       odb::dbInst_destroy $inst
@@ -302,4 +302,45 @@ proc scan_restitch_by_leaf {} {
     }
   }
   puts "scan: $links links restitched leaf by leaf, $crossings between leaves, $removed unloaded buffers and inverters removed"
+}
+
+# flops placed after the chains are stitched join them in equal shares, west to east as the chains' strips run,
+# each after the nearest flop of its chain that does not end the chain
+proc scan_insert {insts} {
+  set block [ord::get_db_block]
+  set chains [scan_chains_as_built]
+  set ordered [lsort -integer -index 1 [lmap inst $insts { list $inst [lindex [$inst getLocation] 0] }]]
+  set index 0
+  foreach item $ordered {
+    set inst [lindex $item 0]
+    set chain [expr {($index * [llength $chains]) / [llength $ordered]}]
+    set members [lindex $chains $chain]
+    lassign [$inst getLocation] x y
+    set best -1
+    set best_distance 0
+    for {set position 0} {$position < [llength $members] - 1} {incr position} {
+      lassign [[lindex $members $position] getLocation] mx my
+      set distance [expr {abs($mx - $x) + abs($my - $y)}]
+      if {$best < 0 || $distance < $best_distance} {
+        set best $position
+        set best_distance $distance
+      }
+    }
+    if {$best < 0} {
+      error "scan: chain $chain is too short to take [$inst getName]"
+    }
+    set before [lindex $members $best]
+    set after [[lindex $members [expr {$best + 1}]] findITerm SI]
+    [$inst findITerm SI] connect [[$before findITerm QN] getNet]
+    set output [$inst findITerm QN]
+    if {[$output getNet] eq "NULL"} {
+      $output connect [odb::dbNet_create $block "[$inst getName]_scan"]
+    }
+    $after disconnect
+    $after connect [$output getNet]
+    lset chains $chain [linsert $members [expr {$best + 1}] $inst]
+    incr index
+  }
+  set lengths [lmap members $chains { llength $members }]
+  puts "scan: [llength $insts] flops added to the chains, now [tcl::mathfunc::min {*}$lengths] to [tcl::mathfunc::max {*}$lengths] long"
 }

@@ -65,6 +65,20 @@ set scan_enable scan_en
 set scan_flop SDFH%s_ASAP7_75t_L
 set synchroniser_first_stage u_reset_sync.first_stage*
 
+# spare cells
+# one group is a scan flop and the gates that a small change needs, its inputs on the group's own tie cell; groups
+# stand on a lattice of 36 x 24 um over the north area and every 24 um down each channel of the macro band
+set spare_rows {
+  {SDFHx1_ASAP7_75t_L BUFx2_ASAP7_75t_L NAND2x1_ASAP7_75t_L NAND2x2_ASAP7_75t_L NAND3x1_ASAP7_75t_L INVx1_ASAP7_75t_L
+   INVx2_ASAP7_75t_L TIELOx1_ASAP7_75t_L}
+  {AOI22x1_ASAP7_75t_L OAI22x1_ASAP7_75t_L AOI21x1_ASAP7_75t_L OAI21x1_ASAP7_75t_L NOR2x1_ASAP7_75t_L NOR2x2_ASAP7_75t_L
+   NOR3x1_ASAP7_75t_L INVx1_ASAP7_75t_L}
+}
+set spare_pitch {36.0 24.0}
+set spare_channel_min 6.0
+set spare_search 8.0
+set spare_reach 30.0
+
 # placement
 set place_density 0.60
 set port_band_density 0.5

@@ -1,4 +1,5 @@
 source [file join [file dirname [info script]] settings.tcl]
+source [file join [file dirname [info script]] spares.tcl]
 set build $::env(FLOW_BUILD)
 set_thread_count $threads
 
@@ -35,6 +36,7 @@ set input $::env(FLOW_INPUT)
 if {[file extension $input] eq ".def"} {
   read_def $input
   set_routing_layers -signal $signal_layers -clock $clock_layers
+  hold_spares
 } else {
   read_verilog $input
   link_design $design

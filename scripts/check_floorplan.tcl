@@ -1,4 +1,5 @@
 source [file join [file dirname [info script]] .. flow settings.tcl]
+source [file join [file dirname [info script]] .. flow spares.tcl]
 read_lef $platform/lef/asap7_tech_1x_201209.lef
 foreach vt $logic_vts {
   read_lef $platform/lef/asap7sc7p5t_28_[string map {VT {}} $vt]_1x_220121a.lef
@@ -217,7 +218,7 @@ proc readers {net pin} {
     set name [[$iterm getMTerm] getName]
     if {[string match SDFH* $master] && $name eq $pin} {
       lappend found $inst
-    } elseif {[regexp {^(BUF|INV|HB)} $master] && [$iterm isInputSignal]} {
+    } elseif {[regexp {^(BUF|INV|HB|CKINV)} $master] && [$iterm isInputSignal]} {
       foreach out [$inst getITerms] {
         if {[$out isOutputSignal] && [$out getNet] ne "NULL"} {
           lappend found {*}[readers [$out getNet] $pin]
@@ -234,7 +235,7 @@ proc reaches_port {net} {
   }
   foreach iterm [$net getITerms] {
     set inst [$iterm getInst]
-    if {[regexp {^(BUF|INV|HB)} [[$inst getMaster] getName]] && [$iterm isInputSignal]} {
+    if {[regexp {^(BUF|INV|HB|CKINV)} [[$inst getMaster] getName]] && [$iterm isInputSignal]} {
       foreach out [$inst getITerms] {
         if {[$out isOutputSignal] && [$out getNet] ne "NULL"} {
           lappend found {*}[reaches_port [$out getNet]]
@@ -297,10 +298,10 @@ proc tree_nets {net inverted} {
   foreach iterm [$net getITerms] {
     set inst [$iterm getInst]
     set master [[$inst getMaster] getName]
-    if {![regexp {^(BUF|HB|INV)} $master] || ![$iterm isInputSignal]} continue
+    if {![regexp {^(BUF|INV|HB|CKINV)} $master] || ![$iterm isInputSignal]} continue
     foreach out [$inst getITerms] {
       if {[$out isOutputSignal] && [$out getNet] ne "NULL"} {
-        lappend nets {*}[tree_nets [$out getNet] [expr {$inverted ^ [string match INV* $master]}]]
+        lappend nets {*}[tree_nets [$out getNet] [expr {$inverted ^ [regexp {^(CK)?INV} $master]}]]
       }
     }
   }
@@ -322,6 +323,128 @@ foreach inst [concat $flops $gates] {
   }
 }
 verdict [expr {![llength $loose]}] "$scan_enable reaches the scan enable of [llength $flops] flops and [llength $gates] clock gates: [llength $loose] missed [lrange $loose 0 2]"
+
+# spare groups: each cell present with its master, fixed at the place that spare_sites gives its group, and every
+# input on the group's tie cell, except where a metal-only change has taken the cell into use
+set used_spares {}
+if {[info exists ::env(SPARES_USED)] && $::env(SPARES_USED) ne ""} {
+  set file [open $::env(SPARES_USED)]
+  set used_spares [split [string trim [read $file]] \n]
+  close $file
+}
+set sites [spare_sites]
+set clock_port [[$block findBTerm clk] getNet]
+set missing {}
+set misplaced {}
+set untied {}
+set free_clock {}
+set group_centres {}
+set group 0
+foreach site $sites {
+  set prefix [format spare_%02d $group]
+  if {![llength $site]} {
+    lappend missing "$prefix has no free sites"
+    incr group
+    continue
+  }
+  lassign $site origin_x origin_y
+  set low [$block findNet ${prefix}_low]
+  set tie_driven 0
+  if {$low ne "NULL"} {
+    foreach iterm [$low getITerms] {
+      if {[$iterm isOutputSignal] && [string match TIELO* [[[$iterm getInst] getMaster] getName]]} {
+        incr tie_driven
+      }
+    }
+  }
+  set xs {}
+  set ys {}
+  foreach cell [spare_layout $origin_x $origin_y] {
+    lassign $cell index master x y
+    set inst [$block findInst ${prefix}_$index]
+    if {$inst eq "NULL" || [[$inst getMaster] getName] ne $master} {
+      lappend missing ${prefix}_$index
+      continue
+    }
+    lassign [$inst getLocation] at_x at_y
+    if {$at_x != $x || $at_y != $y || ![$inst isFixed]} {
+      lappend misplaced [$inst getName]
+    }
+    set box [$inst getBBox]
+    lappend xs [$box xMin] [$box xMax]
+    lappend ys [$box yMin] [$box yMax]
+    if {[lsearch -exact $used_spares [$inst getName]] >= 0} continue
+    foreach iterm [$inst getITerms] {
+      if {![$iterm isInputSignal] || [$iterm getSigType] in {POWER GROUND}} continue
+      set pin [[$iterm getMTerm] getName]
+      if {$pin in {CLK SE SI}} continue
+      if {$low eq "NULL" || $tie_driven != 1 || [$iterm getNet] ne $low} {
+        lappend untied [$inst getName]/$pin
+      }
+    }
+  }
+  if {[llength $xs]} {
+    lappend group_centres [list [expr {([tcl::mathfunc::min {*}$xs] + [tcl::mathfunc::max {*}$xs]) / 2.0}] \
+      [expr {([tcl::mathfunc::min {*}$ys] + [tcl::mathfunc::max {*}$ys]) / 2.0}]]
+  }
+  incr group
+}
+verdict [expr {![llength $missing] && [llength $sites] > 0}] \
+  "spare groups: [llength $sites] groups of [llength [spare_layout 0 0]] cells, [llength $missing] cells missing or of another master [lrange $missing 0 2]"
+verdict [expr {![llength $misplaced]}] "spare cell places: [llength $misplaced] cells off their group's sites or not fixed [lrange $misplaced 0 2]"
+verdict [expr {![llength $untied]}] "spare inputs on their group's tie cell: [llength $untied] are not [lrange $untied 0 2]"
+
+# spare flops on the free-running tree: their clock traced back through buffers and inverters alone to the clock port
+proc clock_source {net} {
+  if {[llength [$net getBTerms]]} {
+    return port
+  }
+  foreach iterm [$net getITerms] {
+    if {![$iterm isOutputSignal]} continue
+    set inst [$iterm getInst]
+    if {![regexp {^(BUF|INV|CKINV)} [[$inst getMaster] getName]]} {
+      return [$inst getName]
+    }
+    return [clock_source [[$inst findITerm A] getNet]]
+  }
+  return undriven
+}
+set spare_flops [lmap inst $flops { expr {[string match spare_* [$inst getName]] ? $inst : [continue]} }]
+set gated {}
+foreach inst $spare_flops {
+  set net [[$inst findITerm CLK] getNet]
+  if {$net eq "NULL" || [clock_source $net] ne "port"} {
+    lappend gated [$inst getName]
+  }
+}
+verdict [expr {[llength $spare_flops] == [llength $sites] && ![llength $gated]}] \
+  "spare flops on the free-running clock tree: [llength $spare_flops] flops, [llength $gated] not [lrange $gated 0 2]"
+
+# reach: the distance from every other cell's centre to the nearest group's centre
+set farthest 0.0
+set farthest_cell ""
+foreach inst $cells {
+  if {[string match spare_* [$inst getName]] || [string match TAP* [[$inst getMaster] getName]]
+      || [string match FILLER* [[$inst getMaster] getName]]} continue
+  set box [$inst getBBox]
+  set x [expr {([$box xMin] + [$box xMax]) / 2.0}]
+  set y [expr {([$box yMin] + [$box yMax]) / 2.0}]
+  set nearest 1e12
+  foreach centre $group_centres {
+    lassign $centre gx gy
+    set distance [expr {hypot($x - $gx, $y - $gy)}]
+    if {$distance < $nearest} {
+      set nearest $distance
+    }
+  }
+  if {$nearest > $farthest} {
+    set farthest $nearest
+    set farthest_cell [$inst getName]
+  }
+}
+verdict [expr {[llength $group_centres] && $farthest <= $spare_reach * $dbu}] \
+  [format "spare reach: every cell within %.1f um of a group's centre (at most %.1f), farthest %s" \
+  [um $farthest] $spare_reach $farthest_cell]
 
 # supply straps on M8 and M9 as block pins, no signal pin above M7
 foreach net {VDD VSS} {

@@ -26,3 +26,22 @@ place_pin -pin_name clk -layer M4 -location [list [expr {[$die xMax] / 1000.0}] 
 # one scan flop cut out of its chain
 set flop [lindex [lmap inst [$block getInsts] { expr {[string match SDFH* [[$inst getMaster] getName]] ? $inst : [continue]} }] 100]
 [$flop findITerm SI] disconnect
+
+# a spare cell moved by one site pitch, a spare input taken off its tie, the groups of the first north row removed,
+# and a spare flop moved behind a clock gate
+set moved [$block findInst spare_12_3]
+lassign [$moved getLocation] x y
+$moved setPlacementStatus PLACED
+$moved setLocation [expr {$x + 54}] $y
+[[$block findInst spare_15_2] findITerm A] disconnect
+foreach inst [$block getInsts] {
+  if {[regexp {^spare_0[0-8]_} [$inst getName]]} {
+    odb::dbInst_destroy $inst
+  }
+}
+foreach inst [$block getInsts] {
+  if {[string match ICG* [[$inst getMaster] getName]]} break
+}
+set spare_flop [$block findInst spare_20_0]
+[$spare_flop findITerm CLK] disconnect
+[$spare_flop findITerm CLK] connect [[$inst findITerm GCLK] getNet]
