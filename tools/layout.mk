@@ -9,7 +9,7 @@ export FLOW_HOME THREADS
 # every step runs on the same eight cores, so that a rerun gives the same result
 CPUS ?= 7-14
 PINNED := taskset -c $(CPUS)
-LAYOUT_COMMON := flow/settings.tcl flow/setup.tcl flow/reports.tcl $(FUNC_SDC)
+LAYOUT_COMMON := flow/settings.tcl flow/spares.tcl flow/setup.tcl flow/reports.tcl $(FUNC_SDC)
 LAYOUT_ENV = FLOW_BUILD=$(FLOW_DIR) FUNC_SDC=$(FUNC_SDC)
 PLATFORM := $(FLOW_HOME)/platforms/asap7
 

@@ -8,7 +8,7 @@ FUNC_SDC := constraints/tmu_func.sdc
 SYNTH_DIR := $(BUILD)/synth
 FLOW_DIR := $(BUILD)/flow
 EQCHECK_DIR := $(BUILD)/eqcheck
-FLOW_COMMON := flow/settings.tcl flow/setup.tcl $(FUNC_SDC)
+FLOW_COMMON := flow/settings.tcl flow/spares.tcl flow/setup.tcl $(FUNC_SDC)
 LIBRARY := $(FLOW_HOME)/platforms/asap7/lib/NLDM
 SLOW_LIBS := $(foreach vt,LVT SLVT,$(LIBRARY)/asap7sc7p5t_SIMPLE_$(vt)_SS_nldm_211120.lib.gz \
   $(LIBRARY)/asap7sc7p5t_AO_$(vt)_SS_nldm_211120.lib.gz $(LIBRARY)/asap7sc7p5t_OA_$(vt)_SS_nldm_211120.lib.gz \
