@@ -151,7 +151,9 @@ foreach name [lsort -unique $eco_touched] {
 }
 global_route -end_incremental
 
-# repair on the new global routes, only where the change left setup or hold short of the flow's margins
+# repair on the new global routes, only where the change left setup or hold short of the flow's margins, and each
+# kind only where it is short: setup repair sizes cells and swaps pins alone, since buffers and copies count against
+# the cells that the ECOs may add, and hold repair runs only when hold is short, since it also pads ends that meet it
 estimate_parasitics -global_routing
 set setup_routed [worst_slack -max -corner slow]
 set hold_routed [worst_slack -min -corner fast]
@@ -162,8 +164,13 @@ if {$setup_routed < min($setup_margin, $setup_before) || $hold_routed < min($hol
     dict set cells_before [$inst getName] [[$inst getMaster] getName]
   }
   global_route -start_incremental
-  repair_timing -setup -setup_margin $setup_margin
-  repair_hold -hold_margin $hold_margin -max_buffer_percent $hold_buffer_share
+  if {$setup_routed < min($setup_margin, $setup_before)} {
+    repair_timing -setup -setup_margin $setup_margin -skip_buffering -skip_gate_cloning -skip_buffer_removal
+    estimate_parasitics -global_routing
+  }
+  if {[worst_slack -min -corner fast] < min($hold_margin, $hold_before)} {
+    repair_hold -hold_margin $hold_margin -max_buffer_percent $hold_buffer_share
+  }
   set repaired {}
   foreach inst [$block getInsts] {
     set name [$inst getName]

@@ -414,10 +414,19 @@ for {set entry 0} {$entry < 8} {incr entry} {
 }
 set free_nets [nets_computing $valid_flags "~([join $all_valid { & }])"]
 set full_nets [nets_computing $valid_flags [join $all_valid { & }]]
-if {[llength $free_nets] != 1 || [llength $full_nets]} {
-  error "eco: [llength $free_nets] nets carry list_free_any and [llength $full_nets] its complement"
+if {[llength $free_nets] != 1} {
+  error "eco: [llength $free_nets] nets carry list_free_any"
 }
 set free_any [lindex $free_nets 0]
+
+# timing repair may read the complement through an inverter of list_free_any, which then follows its loads
+foreach net $full_nets {
+  set driver [driver_of $net]
+  if {$driver eq "NULL" || ![string match INV* [[[$driver getInst] getMaster] getName]]
+      || [[[$driver getInst] findITerm A] getNet] ne $free_any} {
+    error "eco: [$net getName] carries the complement of list_free_any other than through an inverter of it"
+  }
+}
 set store_registers {decision_insert_list decision_late_spill decision_late decision_completion_valid
   decision_count_host decision_store_prq decision_store_umq mode}
 set sinks [cone_sinks $free_any]
