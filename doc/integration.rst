@@ -243,3 +243,33 @@ ECOs touched: its worst setup slack at SS, 62.4 ps against the base's
 89.9 ps, is on the credit reserve's paths from ``head_q`` into the ring
 manager's stall flag and free count. Hold, the port budgets and the clock
 figures are those of the base block.
+
+Revision C
+----------
+
+Revision C makes the credit reserve of revision B switchable (Tiber-TMU
+interface, section Revision C). The reserve acts only while
+``credit_reserve``, bit 2 of the CONTROL register, is 1. The in-band
+configuration packet writes it as ``hdr_data[18]`` of a configuration
+header with address 0, in the same beat as ``reserve_contexts``
+(``hdr_data[17]``) and age_limit (``hdr_data[23:20]``). The bit is 0 after
+reset, so revision C returns credits as the base block does until the
+parser sets it, while the reserved contexts act as in revision B once
+``reserve_contexts`` is set.
+
+After every reset of the block the receive parser sends one CONTROL
+write as its first header, with ``credit_reserve``, ``reserve_contexts``
+and age_limit at the values that are to hold. The write needs no credit
+and may be sent in the first cycle after the reset ends. Every later
+write to CONTROL, a host_request among them, must carry the same
+``credit_reserve`` unless the parser means to change it. Until its owner
+approves the reserve, the parser keeps the bit at 0.
+
+The parser may change the bit at any time. A write that clears it
+returns every withheld credit in one return, two cycles after the write
+takes effect and five cycles after its transfer when nothing waits ahead
+of it, and a write that sets it takes no credit back. The parser's count
+of credits, the slots in use and the withheld credits add up to 256
+throughout, so the parser needs no action of its own at either write.
+``hdr_data[18]`` is read in the base block already, so the list of unread
+inputs is the same for all three revisions.

@@ -818,3 +818,143 @@ Outcomes in revision B
        context is stored
      - the order of the operations in reserved contexts is unspecified
        until host mode has flushed the stores (see Reserved contexts)
+
+Revision C
+----------
+
+Revision C is revision B with one more CONTROL bit, ``credit_reserve``,
+which turns the credit reserve of revision B on and off. The reserved
+contexts act as in revision B whatever the value of the bit. Everything
+that this section does not change is as described for revision B.
+
+.. list-table:: CONTROL register in revision C
+   :header-rows: 1
+
+   * - Bits
+     - Field
+     - Reset
+     - Function
+   * - 0
+     - host_request
+     - 0
+     - as in the base block
+   * - 1
+     - reserve_contexts
+     - 0
+     - as in revision B
+   * - 2
+     - credit_reserve
+     - 0
+     - 1 turns on the credit reserve of revision B
+   * - 3
+     - reserved
+     - 0
+     -
+   * - 7:4
+     - age_limit
+     - 14
+     - as in the base block
+   * - 31:8
+     - reserved
+     - 0
+     -
+
+The bit is written in-band like the rest of CONTROL, by a configuration
+beat with address 0, where it is ``hdr_data[18]``. Every write to CONTROL
+writes it, and a write that sets host_request, reserve_contexts or
+age_limit must carry the value of ``credit_reserve`` that is to be kept.
+
+While the bit is 0 the block returns credits as the base block does,
+from the first return that follows the write that cleared it (see Timing
+of a write). Every slot that the head passes is returned at the return
+edge of its advance, no credit is withheld, and protocol error code 1 and the
+ring-head cause of host mode count the free slots as ``256 - U``. While
+the bit is 1 the credit reserve acts exactly as given in Credit reserve.
+The counts ``P``, ``U`` and ``W`` and the return edge are those of that
+section, and ``P + U + W = 256`` holds at every edge whatever the bit
+does.
+
+Timing of a write
+~~~~~~~~~~~~~~~~~
+
+A write of ``credit_reserve`` takes effect one edge after the
+configuration header issues, at the same edge as age_limit and
+reserve_contexts. With that edge ``e``, every return at edge ``e + 2`` or
+later follows the new value, and every return up to edge ``e + 1`` the
+old one. A write transferred at edge ``t``, with no backpressure and no
+other header or command waiting in the block, issues at edge ``t + 2``
+and takes effect at edge ``t + 3``, so the return at edge ``t + 5`` is
+the first that follows it. Headers wait in host mode (see Host mode), and
+a write sent then takes effect when it issues. The edge ``e`` is not seen
+at the ports. It is at least three edges after the write's transfer, and
+before the completion of any header that the parser sent after the
+write.
+
+A write that clears the bit returns every withheld credit in one return
+at edge ``e + 2``, together with the slots that the head passes in that
+return, and nothing stays withheld. With nothing withheld and no slot
+passed at that edge, no return is made. Withheld credits are therefore
+back with the parser two edges after the write takes effect, and five
+edges after its transfer in an idle block. No credit is lost: ``W`` falls
+to 0 and ``P`` rises by the same count at that return edge, and ``U`` does
+not change.
+
+A write that sets the bit takes no credit back. Returns from edge
+``e + 2`` on follow the rule of the reserve, which builds up from the
+slots that later advances pass while more than 240 slots are in use. A
+write that sets the bit with more than 240 slots in use therefore
+withholds nothing until the head next advances, as after a burst in
+revision B.
+
+This is the behaviour that the least logic gives. The bit only gates the
+reserve's threshold condition, so that a clearing write acts on the
+returns as an advance to 240 slots in use does. Holding the withheld
+credits until the next advance, or withholding at the write, would each
+need state of its own.
+
+A reset clears ``credit_reserve`` to 0 with the reserve, and the return
+of 256 after the reset covers any credit withheld before it. After every
+reset the parser writes CONTROL again as its first header, with
+``credit_reserve``, ``reserve_contexts`` and age_limit. The write needs no
+credit and may be sent in the first cycle after the reset ends. Until it
+takes effect the block returns credits as the base block does.
+
+The base block and revision B ignore bit 2 of the CONTROL value.
+Revision C reads it as ``hdr_data[18]`` of a configuration beat, an input
+that the base block already reads as bit 10 of the context of every
+message header, so the inputs left unread are those of the base block.
+
+Outcomes in revision C
+~~~~~~~~~~~~~~~~~~~~~~
+
+With ``e`` the edge at which a write of ``credit_reserve`` takes effect:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Case
+     - Outcome
+   * - a write that clears the bit with ``W`` credits withheld
+     - the return at edge ``e + 2`` carries the ``W`` credits and the
+       slots passed at that edge, and nothing stays withheld
+   * - a write that clears the bit and a return at edge ``e + 1`` or
+       earlier
+     - the return follows the reserve, and the credits that it withholds
+       are returned at edge ``e + 2``
+   * - a write that sets the bit and a return at edge ``e + 1`` or
+       earlier
+     - the return carries every passed slot
+   * - a write that sets the bit and a return at edge ``e + 2`` or later
+     - the return follows the reserve, from no credit withheld at the
+       write
+   * - a write that clears the bit with nothing withheld and no slot
+       passed at edge ``e + 2``
+     - no return
+   * - a write that keeps the value of the bit
+     - the returns do not change
+   * - a reset with the bit at 1
+     - the bit is 0 after the reset, and the return of 256 covers the
+       withheld credits
+   * - a write in the first cycle after a reset
+     - takes effect as any other write, and the returns before it follow
+       the base block

@@ -7,15 +7,18 @@ block, its stores and the host as whole operations and checks host mode
 and the resume. The pipeline model holds the E0 to E4 pipeline cycle by
 cycle and checks it against a serial reference carried in its state. A
 second build of the messages model adds the ring and the credit reserve of
-revision B. All are explicit-state models checked by rumur, at the smallest
-sizes at which requests collide.
+revision B, and a third adds the ``credit_reserve`` bit of revision C to
+it. All are explicit-state models checked by rumur, at the smallest sizes
+at which requests collide.
 
-Both models, and the reserve build, are run by ``make model``, which calls
-``model/Makefile.model`` from the repository root and writes into
-``build/model``. Each model is translated to C, compiled with
-``-O2 -mcx16`` and run with four threads and a limit of 300 seconds. The
-run fails if a model reports an error, if a run is cut off by the limit,
-or if a variant does not report its expected counterexample.
+Both models, and the two further builds, are run by ``make model``,
+which calls ``model/Makefile.model`` from the repository root and writes
+into ``build/model``. Each model is translated to C, compiled with
+``-O2 -mcx16`` and run with a limit of 300 seconds, on four threads. The
+variants below run on one thread, where the search is breadth first and
+stops at the same counterexample every time. The run fails if a model
+reports an error, if a run is cut off by the limit, or if a variant does
+not report its expected counterexample.
 
 Messages model
 --------------
@@ -111,6 +114,27 @@ With ``CREDIT_RESERVE`` false the ring variables keep their reset values
 and the ring rules never fire, and the messages model gives the same
 states and rules as before.
 
+Credit reserve switch
+~~~~~~~~~~~~~~~~~~~~~
+
+With ``CREDIT_SWITCH`` set to true as well, ``make model`` builds
+``tmu_messages_switch``, the reserve build with the ``credit_reserve`` bit
+of revision C (Tiber-TMU interface, section Revision C). The bit is 0 at
+reset, and a CONTROL write can set or clear it at any step, up to two
+times, so the bit can go from 0 to 1 and back, or stay as it is. The write
+does not pass through the header queue. Credit returns do not follow
+header order, so a write at any step covers every edge at which the block
+can apply it. The head follows the reserve only while the bit is 1. A
+write that clears the bit returns every withheld credit in its own step,
+as the model makes each return in the step of its advance, where the
+block makes it two cycles after the write takes effect.
+
+Once both writes are spent the bit keeps its value, so the liveness
+properties are checked from states in which the bit is fixed at 0 or at 1
+as well as from states in which a write can still change it. With
+``CREDIT_SWITCH`` false the bit stays 1, and the reserve build gives the
+same states and rules as before.
+
 Pipeline model
 --------------
 
@@ -194,13 +218,15 @@ Properties
      - from every state the parser's messages can all end matched or
        with the host with no matching pair left, and host mode can be
        left (liveness); with the reserve, the parser can always send its
-       next message, and host mode can be left
+       next message, and host mode can be left, whatever writes of
+       ``credit_reserve`` the switch build makes
      - from every state the pipeline can drain (liveness)
    * - credits
      - with the reserve, parser credits, slots in use and withheld credits
        add up to the 4 slots of the ring, the slots in use are those of
        the messages from the head to the tail, and credits are withheld
-       only while more than 1 slot is in use
+       only while more than 1 slot is in use; in the switch build, only
+       while ``credit_reserve`` is 1
      -
 
 The order check of the messages model is stronger than MPI
@@ -221,29 +247,35 @@ Results
    * - messages model
      - 6,654,798
      - 17,599,868
-     - 91
+     - 102
      - no error
    * - messages model with the reserve
      - 791,104
      - 1,873,799
-     - 7
+     - 14
+     - no error
+   * - messages model with the switch
+     - 3,458,848
+     - 12,304,457
+     - 52
      - no error
    * - pipeline model
      - 9,978,201
      - 18,007,163
-     - 155
+     - 192
      - no error
 
-Times are for four threads on a build machine that other jobs were using and varied by
-about 15% between runs. The pipeline model needs about 1.0 GB. Each
-variant below stops at its first counterexample within 20 seconds, except
-``RESERVE_NOT_FREE``, whose liveness failure is found after the whole
-reserve build has been explored (8 seconds). The whole of ``make model``
-takes about 6.5 minutes. With four threads the pipeline variant
-``SWEEP_AFTER_WRITE`` sometimes stops first at a read of an undefined
-message tag in its clock rule instead of its expected counterexample (2 of
-7 runs), which fails ``make model``. A rerun of that variant gives the
-expected counterexample.
+Times are for four threads on a build machine that other jobs were using,
+and varied by up to 40% between runs. The pipeline model needs about
+1.0 GB. Each variant below stops at its first counterexample on one thread
+within 35 seconds, the longest being ``WINNER_AFTER_MASK`` (32 seconds)
+and ``RESERVE_NOT_FREE`` (20 seconds, a liveness failure). The whole of
+``make model`` takes about 10 minutes. On four threads the first
+counterexample of a variant depended on the timing of the threads:
+``SWEEP_AFTER_WRITE`` sometimes stopped at a read of an undefined message
+tag in its clock rule, and ``HOST_WAITS_FOR_REFUSAL`` at a message that
+passed over an earlier receive, and either failed ``make model``. On one
+thread each variant gives the counterexample named below in every run.
 
 Counterexamples of the rules before the fixes
 ---------------------------------------------
@@ -326,6 +358,28 @@ reserve, and ``make model`` runs them in the same way.
        mode. When the head passes B the two withheld credits are cleared
        without being returned, and the parser is left with 2 of the 4
        credits.
+
+Two constants of the switch build each break the clearing write.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Constant
+     - Error
+     - Sequence
+   * - ``CLEAR_RELEASES``
+     - credits are withheld while ``credit_reserve`` is 0
+     - Headers A and B take two slots each, and the bit is set. A is
+       matched and delivered, and the head passes its two slots while B
+       holds two more, so both credits are withheld. A write clears the
+       bit, and without the release the two credits stay withheld with
+       the reserve off.
+   * - ``CLEAR_RETURNS``
+     - parser credits, slots in use and withheld credits no longer make
+       the ring
+     - As for ``CLEAR_RELEASES``. The clearing write empties the reserve
+       without returning its two credits, and the parser is left with 2
+       of the 4 credits.
 
 Counterexamples of the fixed rules
 ----------------------------------
@@ -412,7 +466,10 @@ The reserve build holds slots and credits but no payload, and a
 rendezvous message differs from an eager one only in its slots. It
 returns credits in the step in which the head passes, not a cycle later,
 and it has no age cause and no reset, so the clearing of the reserve at a
-reset is not checked. The reserved contexts of revision B are not
+reset is not checked. The switch build applies a write at any step rather
+than in header order, returns the withheld credits in the write's own
+step, and allows two writes, so a third change of the bit is not
+checked. The reserved contexts of revision B are not
 modelled, since the messages model has one context.
 
 The pipeline model has no host protocol after entry, whose flush is one

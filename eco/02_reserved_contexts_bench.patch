@@ -5,8 +5,11 @@ an operation in contexts 0xFFF0 to 0xFFFF takes no list entry and does not
 go to the list, and a wildcard receive there is returned with age 0 as a
 failed store. Run test=reserved_context takes the config cases and adds
 a reset with the bit set, both ends of the range, a write between
-headers, writes during a sweep, and one stretch that writes the bit with
-reserved entries stored, judged at the ports only.
+headers, writes during a sweep, and two stretches that write the bit with
+reserved entries stored, judged at the ports only. In the second, a
+message and a receive go to the list while the bit is 0, and after the
+bit is set an exact receive and a header of their keys must end stored,
+not matched with them.
 
 --- a/tb/tmu_model.sv
 +++ b/tb/tmu_model.sv
@@ -252,7 +255,7 @@ reserved entries stored, judged at the ports only.
    endfunction
  
    // counters the tests wait on
-@@ -2426,6 +2468,275 @@
+@@ -2426,6 +2468,336 @@
      reserve_reset(16'h0F40);
    endtask
  
@@ -459,7 +462,6 @@ reserved entries stored, judged at the ports only.
 +  task automatic reserved_loose();
 +    bit [31:0] key_tag;
 +    bit [31:0] handles[2];
-+    longint start;
 +    empty_block("ahead of writes with reserved entries stored");
 +    write_reserve(0);
 +    drain("bit cleared");
@@ -493,27 +495,88 @@ reserved entries stored, judged at the ports only.
 +    write_reserve(1);
 +    wait_status(handles[1], "bit set during a sweep");
 +
-+    // host mode takes every stored operation out
++    loose_flush("writes with reserved entries stored");
++    expect_outcome(handles[0], "bit cleared during a sweep");
++    expect_outcome(handles[1], "bit set during a sweep");
++    loose_end();
++  endtask
++
++  // host mode takes every stored operation of a loose stretch out
++  // a header held by the refusal is stored after the accepted resume and needs another round
++  task automatic loose_flush(string where);
++    longint start;
 +    send(config_item(8'd0, control_value(1)));
 +    send(rendezvous_item(16'hFFFE, 24'hFFFFFE, 32'hFFFFFFFE, 0));
-+    // a header held by the refusal is stored after the accepted resume and needs another round
 +    start = cycle;
 +    while (!loose_drained()) begin
 +      @(negedge clk);
 +      if (stimulus_done() && quiet == 64) send(config_item(8'd0, control_value(1)));
 +      if (cycle - start > DRAIN_LIMIT) begin
 +        dump_ring();
-+        fail($sformatf("writes with reserved entries stored: %0d receives outstanding, %0d deliveries owed, host state %0d",
-+                       outstanding.size(), delivery_queue.size(), host_state));
++        fail($sformatf("%s: %0d receives outstanding, %0d deliveries owed, host state %0d", where, outstanding.size(),
++                       delivery_queue.size(), host_state));
 +      end
 +    end
-+    expect_outcome(handles[0], "bit cleared during a sweep");
-+    expect_outcome(handles[1], "bit set during a sweep");
++  endtask
++
++  function automatic void loose_end();
 +    host_keep_returns = 0;
 +    loose = 0;
 +    board.resync(control_age_limit, control_reserve);
 +    proven_headers = board.log.headers.size();
 +    proven_commands = board.log.commands.size();
++  endfunction
++
++  // a reserved-kind header: its error completion shows that every header ahead of it has taken effect
++  task automatic header_fence(string where);
++    int fences;
++    longint start;
++    fences = error_seen[3];
++    start = cycle;
++    send(raw_item(header_beat(3, 0, 16'hFFFD, 24'd0, 32'd0, 0, '0)));
++    while (error_seen[3] == fences) begin
++      @(negedge clk);
++      if (cycle - start > DRAIN_LIMIT) fail($sformatf("no header fence completion at %s", where));
++    end
++  endtask
++
++  // a message and a receive in reserved contexts go to the list while the bit is 0; with the bit set, an exact receive
++  // and a header of their keys must not take them and are stored in their bins instead
++  // the order is open after the write, so only the absence of a completion is judged before host mode empties the block
++  task automatic reserved_list_entry();
++    bit [31:0] message_tag;
++    bit [31:0] receive_tag;
++    bit [31:0] listed;
++    bit [31:0] exact;
++    empty_block("ahead of list entries in reserved contexts");
++    write_reserve(0);
++    drain("bit cleared ahead of list entries");
++    loose = 1;
++    loose_first = messages.size();
++    host_keep_returns = 1;
++
++    message_tag = tag_in_bin(16'hFFF3, 24'd7, 41, 0);
++    for (int i = 1; i < 3; i++) send(rendezvous_item(16'hFFF3, 24'd7, tag_in_bin(16'hFFF3, 24'd7, 41, i), i));
++    send(rendezvous_item(16'hFFF3, 24'd7, message_tag, 0));
++    receive_tag = tag_in_bin(16'hFFF2, 24'd7, 42, 0);
++    for (int i = 1; i < 3; i++) void'(post(16'hFFF2, 24'd7, tag_in_bin(16'hFFF2, 24'd7, 42, i)));
++    listed = post(16'hFFF2, 24'd7, receive_tag);
++    header_fence("a message in the list");
++    command_fence("a receive in the list");
++
++    write_reserve(1);
++    header_fence("bit set");
++    exact = post(16'hFFF3, 24'd7, message_tag);
++    send(rendezvous_item(16'hFFF2, 24'd7, receive_tag, 3));
++    command_fence("an exact receive for the listed message");
++    header_fence("a header for the listed receive");
++    check_scenario++;
++    if (receive_status.exists(exact)) fail("an exact receive in a reserved context took a message from the list");
++    check_scenario++;
++    if (receive_status.exists(listed)) fail("a header in a reserved context took a receive from the list");
++
++    loose_flush("list entries in reserved contexts");
++    loose_end();
 +  endtask
 +
 +  task automatic test_reserved_context();
@@ -523,12 +586,13 @@ reserved entries stored, judged at the ports only.
 +    reserved_write_timing();
 +    reserved_sweep();
 +    reserved_loose();
++    reserved_list_entry();
 +  endtask
 +
    // host mode by the stamp threshold
    // each batch of receives ends with a reserved-opcode command: its error completion shows that every receive of the batch
    // is stored before the batch's headers go out, so the old entry's age is exact
-@@ -2793,6 +3104,11 @@
+@@ -2793,6 +3165,11 @@
      credit_returns = 0;
      fallbacks = 0;
      reserve_releases = 0;
@@ -540,7 +604,7 @@ reserved entries stored, judged at the ports only.
      withheld_most = 0;
      most_states = 0;
      match_window = 0;
-@@ -2898,6 +3214,7 @@
+@@ -2898,6 +3275,7 @@
        "host_list": test_host_list();
        "host_ring": test_host_ring();
        "reserve": test_reserve();

@@ -2,6 +2,11 @@ const
   -- true builds the credit reserve of revision B, with its own sizes
   CREDIT_RESERVE: false;
 
+  -- true adds the credit_reserve bit of revision C, with the reserve build:
+  -- reset to 0, and written to either value at any step, up to twice
+  CREDIT_SWITCH: false;
+  CREDIT_WRITES: 2;
+
   MESSAGES: 3;
   RECEIVES: CREDIT_RESERVE ? 2 : 3;
   SOURCES: 2;
@@ -26,6 +31,10 @@ const
   RESERVE_NOT_FREE: true;
   RESERVE_RELEASED: true;
   RESERVE_RETURNED: true;
+
+  -- false breaks one rule of the clearing write
+  CLEAR_RELEASES: true;
+  CLEAR_RETURNS: true;
 
 type
   message_id: 0..MESSAGES-1;
@@ -106,6 +115,8 @@ var
   ring_head: 0..MESSAGES;
   used: slot_count_t;
   withheld: 0..RESERVE_CREDITS;
+  credit_reserve: boolean;
+  credit_writes: 0..CREDIT_WRITES;
 
   -- queues into and out of the block
   header_queue: array [0..HEADER_DEPTH-1] of header_item;
@@ -492,6 +503,8 @@ begin
   ring_head := 0;
   used := 0;
   withheld := 0;
+  credit_reserve := !CREDIT_SWITCH;
+  credit_writes := 0;
   undefine header_queue;
   header_count := 0;
   undefine command_queue;
@@ -545,6 +558,26 @@ begin
   config_sent := true;
   header_queue[header_count] := MESSAGES;
   header_count := header_count + 1;
+end;
+
+-- a CONTROL write of credit_reserve acts on the ring at any step, since the
+-- returns do not follow header order; the block returns the withheld credits
+-- with the first return after a clearing write, which this model makes in
+-- the write's own step, as it makes every return in the step of its advance
+ruleset value: boolean do
+  rule "CONTROL write of credit_reserve"
+    CREDIT_SWITCH & credit_writes < CREDIT_WRITES
+  ==>
+  begin
+    credit_writes := credit_writes + 1;
+    credit_reserve := value;
+    if !value & CLEAR_RELEASES then
+      if CLEAR_RETURNS then
+        credits := credits + withheld;
+      endif;
+      withheld := 0;
+    endif;
+  end;
 end;
 
 -- block, header operations
@@ -693,7 +726,7 @@ begin
   used := used - passed;
 
   total := withheld + passed;
-  if used > RESERVE_THRESHOLD then
+  if credit_reserve & used > RESERVE_THRESHOLD then
     keep := total < RESERVE_CREDITS ? total : RESERVE_CREDITS;
     credits := credits + total - keep;
   elsif !RESERVE_RELEASED then
@@ -925,6 +958,9 @@ invariant "parser credits, slots in use and withheld credits make the ring"
 
 invariant "credits are withheld only above the threshold"
   withheld > 0 -> used > RESERVE_THRESHOLD;
+
+invariant "credits are withheld only while credit_reserve is set"
+  withheld > 0 -> credit_reserve;
 
 -- without the age cause a message that no receive matches may stay stored,
 -- so the reserve build checks instead that the parser keeps sending

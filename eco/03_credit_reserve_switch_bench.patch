@@ -1,0 +1,565 @@
+Testbench and reference model of revision C: the credit reserve switch.
+
+The model keeps credit_reserve from each CONTROL write and holds the rule
+of the reserve, which the bench applies to every return with the value
+that acts. A write acts from five edges after its transfer at the
+earliest and by the completion of a later header at the latest, and a
+return in between that only one value gives shows which. Run
+test=credit_reserve runs test=reserve with the bit set and adds the bit at
+0 from reset, a clearing write with 8 credits withheld and its bound,
+writes on both sides of a return near 240 slots in use, a reset with the
+bit set, and a write in the first cycle after a reset.
+
+--- a/tb/tmu_model.sv
++++ b/tb/tmu_model.sv
+@@ -6,6 +6,10 @@
+   localparam int SLOTS = 256;
+   localparam int MAX_EAGER_BYTES = 512;
+ 
++  // credit reserve
++  localparam int RESERVE_THRESHOLD = 240;
++  localparam int RESERVE_CREDITS = 8;
++
+   // ops that may still complete normally once a host-mode cause is seen
+   localparam int ENTRY_LAG = 3;
+ 
+@@ -78,6 +82,12 @@
+     return (length == 0) ? 1 : (offset + length + 63) / 64;
+   endfunction
+ 
++  // credits withheld after a head advance, from the withheld and passed slots together and the slots in use after it
++  function automatic int reserve_kept(bit credit_reserve, int in_use, int total);
++    if (!credit_reserve || in_use <= RESERVE_THRESHOLD) return 0;
++    return (total < RESERVE_CREDITS) ? total : RESERVE_CREDITS;
++  endfunction
++
+   function automatic int clamp_age_limit(int value);
+     if (value > 14) return 14;
+     if (value < 4) return 4;
+@@ -346,6 +356,7 @@
+     int age_limit;
+     int age_seen;
+     bit reserve;
++    bit credit;
+     entry_t entries[$];
+     int list_fill;
+     int owed_in_order[$];
+@@ -372,6 +383,7 @@
+       age_limit = 14;
+       age_seen = -1;
+       reserve = 0;
++      credit = 0;
+       entries.delete();
+       list_fill = 0;
+       owed_in_order.delete();
+@@ -393,6 +405,7 @@
+       w.age_limit = age_limit;
+       w.age_seen = age_seen;
+       w.reserve = reserve;
++      w.credit = credit;
+       w.entries = entries;
+       w.list_fill = list_fill;
+       w.owed_in_order = owed_in_order;
+@@ -450,6 +463,7 @@
+       h = mix(h, longint'(age_limit));
+       h = mix(h, longint'(age_seen));
+       h = mix(h, longint'(reserve));
++      h = mix(h, longint'(credit));
+       set = 0;
+       rank[0] = 0;
+       rank[1] = 0;
+@@ -594,6 +608,7 @@
+       if (h.kind == HEADER_CONFIG) begin
+         age_limit = clamp_age_limit(int'(h.value[7:4]));
+         reserve = h.value[1];
++        credit = h.value[2];
+         // ops already issued behind the write still end normally
+         if (mode == MODE_NORMAL) begin
+           if (h.value[0]) arm(CAUSE_REQUEST);
+@@ -851,7 +866,7 @@
+     endfunction
+ 
+     // after a stretch that only the ports judged, the block is idle with empty stores again
+-    function void resync(int age_limit, bit reserve);
++    function void resync(int age_limit, bit reserve, bit credit);
+       block_state state;
+       state = new();
+       state.start();
+@@ -859,6 +874,7 @@
+       state.next_command = log.commands.size();
+       state.age_limit = age_limit;
+       state.reserve = reserve;
++      state.credit = credit;
+       states.delete();
+       states.push_back(state);
+       log.pool.delete();
+@@ -1195,6 +1211,14 @@
+         if (states[i].mode != MODE_NORMAL) return 1;
+       return 0;
+     endfunction
++
++    // whether every state holds the same credit_reserve, and that value
++    function bit credit_agreed(output bit value);
++      value = states[0].credit;
++      foreach (states[i])
++        if (states[i].credit != value) return 0;
++      return 1;
++    endfunction
+   endclass
+ 
+   // one header as the ring writer takes it from the header queue
+--- a/tb/tmu_tb.sv
++++ b/tb/tmu_tb.sv
+@@ -113,8 +113,10 @@
+   localparam int DRAIN_LIMIT = 50000;
+   localparam bit [15:0] FENCE_CONTEXT = 16'hFFFC;
+   localparam int RETURN_EDGES = 4;
+-  localparam int RESERVE_THRESHOLD = 240;
+-  localparam int RESERVE_CREDITS = 8;
++
++  // a CONTROL write transferred at edge t acts first on the return at edge t + 5, when no header or command is ahead of it
++  localparam int CONTROL_RETURN_EDGES = 5;
++
+   localparam int RESET_ENTRY_CYCLES = 3;
+   localparam int RESET_EXIT_CYCLES = 4;
+   localparam int RESET_RETURN_CYCLES = 64;
+@@ -228,6 +230,18 @@
+   int reserve_releases;
+   int withheld_most;
+ 
++  // credit_reserve: as the parser writes it, as it acts on the returns, and the CONTROL writes not yet known to act
++  bit control_credit;
++  bit first_access_credit;
++  bit credit_applied;
++  bit credit_write_value[$];
++  longint credit_write_cycle[$];
++  int credit_write_header[$];
++  longint control_write_cycle;
++  longint release_cycle;
++  int release_count;
++  longint delivery_release_cycle;
++
+   // payload path model and the port values it steps on, one cycle late
+   payload_path path;
+   writer_entry path_header;
+@@ -558,6 +572,12 @@
+     end else if (kind == 2) begin
+       h.kind = (item.beat[15:8] == 8'd0) ? HEADER_CONFIG : HEADER_ERROR;
+       h.error = (item.beat[15:8] == 8'd0) ? 0 : 5;
++      if (h.kind == HEADER_CONFIG) begin
++        credit_write_value.push_back(item.beat[18]);
++        credit_write_cycle.push_back(cycle);
++        credit_write_header.push_back(board.log.headers.size());
++        control_write_cycle = cycle;
++      end
+     end else if (kind == 0 && length > MAX_EAGER_BYTES) begin
+       h.kind = HEADER_ERROR;
+       h.error = 2;
+@@ -859,17 +879,51 @@
+     return ring[0].message < 0;
+   endfunction
+ 
++  // CONTROL writes up to the last header shown to have taken effect act on the returns
++  function automatic void credit_settle_proven();
++    while (credit_write_header.size() != 0 && credit_write_header[0] < proven_headers) begin
++      credit_applied = credit_write_value.pop_front();
++      void'(credit_write_cycle.pop_front());
++      void'(credit_write_header.pop_front());
++    end
++  endfunction
++
++  // a return showed the value that acts: the earliest write that can have given it has taken effect
++  function automatic void credit_settle_seen(bit value, int eligible);
++    if (credit_applied == value) return;
++    for (int i = 0; i < eligible; i++)
++      if (credit_write_value[i] == value) begin
++        for (int k = 0; k <= i; k++) begin
++          void'(credit_write_value.pop_front());
++          void'(credit_write_cycle.pop_front());
++          void'(credit_write_header.pop_front());
++        end
++        credit_applied = value;
++        return;
++      end
++  endfunction
++
+   // the return due at this edge
+   // the head passes the released messages at the front of the ring four edges after the delivery that frees them, and
+-  // the reserve keeps up to 8 of the passed slots while the slots taken from the port two edges ago, less those passed,
+-  // are above 240
++  // while credit_reserve acts the reserve keeps up to 8 of the passed slots while the slots taken from the port two edges
++  // ago, less those passed, are above 240
++  // a CONTROL write acts from CONTROL_RETURN_EDGES after its transfer at the earliest, and by the time a completion shows a
++  // later header at the latest; in between, a return that only one of the two values gives decides
+   function automatic void credit_step();
+     int passed;
+     int in_use;
+     int total;
+     int keep;
+     int count;
++    int eligible;
++    bit may_act;
++    bit may_rest;
++    int count_acting;
++    int count_resting;
++    bit fits_acting;
++    bit fits_resting;
+     check_credits++;
++    credit_settle_proven();
+     if (front_reset()) begin
+       if (crd_valid === 1'b1) begin
+         credit_returns++;
+@@ -892,21 +946,36 @@
+     passed_total += passed;
+     in_use = taken_settled - passed_total;
+     total = withheld + passed;
+-    keep = 0;
+-    if (in_use > RESERVE_THRESHOLD) keep = (total < RESERVE_CREDITS) ? total : RESERVE_CREDITS;
+-    count = total - keep;
+-    if (count == 0) begin
+-      if (crd_valid === 1'b1)
+-        fail($sformatf("credit return of %0d with none due: %0d passed, %0d withheld, %0d slots in use", crd_count, passed,
+-                       withheld, in_use));
+-    end else begin
+-      if (crd_valid !== 1'b1 || crd_count !== 9'(count))
+-        fail($sformatf("credit return valid %b count %0d, expected %0d: %0d passed, %0d withheld, %0d slots in use", crd_valid,
+-                       crd_count, count, passed, withheld, in_use));
++    eligible = 0;
++    while (eligible < credit_write_cycle.size() && credit_write_cycle[eligible] + CONTROL_RETURN_EDGES <= cycle) eligible++;
++    may_act = credit_applied;
++    may_rest = !credit_applied;
++    for (int i = 0; i < eligible; i++)
++      if (credit_write_value[i]) may_act = 1;
++      else may_rest = 1;
++    count_acting = total - reserve_kept(1, in_use, total);
++    count_resting = total - reserve_kept(0, in_use, total);
++    count = (crd_valid === 1'b1) ? int'(crd_count) : 0;
++    if (crd_valid === 1'b1 && count == 0) fail("credit return of 0");
++    fits_acting = may_act && count == count_acting;
++    fits_resting = may_rest && count == count_resting;
++    if (!fits_acting && !fits_resting) begin
++      string value;
++      value = (may_act && may_rest) ? "either" : $sformatf("%0d", may_act);
++      fail($sformatf("credit return valid %b count %0d, expected %0d: %0d passed, %0d withheld, %0d slots in use, credit_reserve %s",
++                     crd_valid, crd_count, may_act ? count_acting : count_resting, passed, withheld, in_use, value));
++    end
++    if (fits_acting != fits_resting) credit_settle_seen(fits_acting, eligible);
++    keep = total - count;
++    if (count != 0) begin
+       credit_returns++;
+       activity++;
+       credits += count;
+-      if (withheld != 0 && keep == 0) reserve_releases++;
++      if (withheld != 0 && keep == 0) begin
++        reserve_releases++;
++        release_cycle = cycle;
++        release_count = count;
++      end
+     end
+     withheld = keep;
+     if (withheld > withheld_most) withheld_most = withheld;
+@@ -919,6 +988,7 @@
+       if (ring[i].message == message) begin
+         ring[i].released = 1;
+         ring[i].released_at = cycle;
++        delivery_release_cycle = cycle;
+         return;
+       end
+     fail($sformatf("delivery of message %0d, which holds no slots", message));
+@@ -939,6 +1009,10 @@
+     ring.push_back(r);
+     ring_used = SLOTS;
+     withheld = 0;
++    credit_applied = 0;
++    credit_write_value.delete();
++    credit_write_cycle.delete();
++    credit_write_header.delete();
+     port_slots.delete();
+     port_transfer.delete();
+     taken_edge.delete();
+@@ -1338,6 +1412,7 @@
+     reset_low = 1;
+     reset_fall_cycle = cycle;
+     control_reserve = 0;
++    control_credit = 0;
+     path.lose();
+     restart_epoch();
+ 
+@@ -1385,6 +1460,7 @@
+     if (first_access_config) begin
+       control_age_limit = 14;
+       control_reserve = first_access_reserve;
++      control_credit = first_access_credit;
+       item = config_item(8'd0, control_value(0));
+       header_busy = 1;
+       header_item = item;
+@@ -1478,6 +1554,7 @@
+   task automatic drain(string where, int limit = DRAIN_LIMIT);
+     longint start;
+     string reason;
++    bit agreed;
+     start = cycle;
+     while (!drained(reason)) begin
+       @(negedge clk);
+@@ -1489,6 +1566,11 @@
+     end
+     if (cycle - start > longest_drain) longest_drain = cycle - start;
+     if (board.states.size() > most_states) most_states = board.states.size();
++    credit_settle_proven();
++    check_credits++;
++    if (credit_write_value.size() != 0 || !board.credit_agreed(agreed) || agreed != credit_applied)
++      fail($sformatf("credit_reserve after a drain: %0d writes unsettled, the returns show %0d, the model %0d", credit_write_value.size(),
++                     credit_applied, agreed));
+   endtask
+ 
+   // pacing only, until the ports have been idle for a few cycles
+@@ -1528,7 +1610,7 @@
+   endfunction
+ 
+   function automatic bit [31:0] control_value(bit host_request);
+-    return {24'd0, 4'(control_age_limit), 2'd0, control_reserve, host_request};
++    return {24'd0, 4'(control_age_limit), 1'b0, control_credit, control_reserve, host_request};
+   endfunction
+ 
+   function automatic void write_age_limit(int value);
+@@ -2460,6 +2542,7 @@
+   endtask
+ 
+   task automatic test_reserve();
++    write_credit(1);
+     test_host_ring();
+     reserve_threshold(16'h0F00);
+     reserve_burst(16'h0F10);
+@@ -2468,6 +2551,202 @@
+     reserve_reset(16'h0F40);
+   endtask
+ 
++  // credit_reserve
++
++  function automatic void write_credit(bit value);
++    control_credit = value;
++    send(config_item(8'd0, control_value(0)));
++  endfunction
++
++  // unmatched messages alone in their bins: one slot each in the first bins, then up to four, to the given slots in use
++  task automatic fill_ring(bit [15:0] context_id, int ones, int used, output int next_bin);
++    int left;
++    int slots;
++    for (int i = 0; i < ones; i++) send(slot_item(context_id, i, 1));
++    left = used - ones;
++    next_bin = ones;
++    while (left > 0) begin
++      slots = (left < 4) ? left : 4;
++      send(slot_item(context_id, next_bin++, slots));
++      left -= slots;
++    end
++    wait_reserve(used, 0, $sformatf("%0d slots in use", used));
++  endtask
++
++  // one slot at a time passed above 240, each returned at once
++  task automatic credit_each_returned(bit [15:0] context_id, int first, int count, int used, string what);
++    int returns;
++    for (int i = 0; i < count; i++) begin
++      returns = credit_returns;
++      reserve_receive(context_id, first + i);
++      wait_reserve(used - 1 - i, 0, what);
++      check_scenario++;
++      if (credit_returns != returns + 1) fail($sformatf("%s: a slot passed above 240 was not returned", what));
++    end
++  endtask
++
++  // the bit at 0 from reset: every advance above 240 returns its slots, while reserve_contexts acts
++  task automatic credit_off(bit [15:0] context_id);
++    int next_bin;
++    reserve_start("credit_reserve at 0");
++    write_reserve(1);
++    fill_ring(context_id, 8, 250, next_bin);
++    credit_each_returned(context_id, 0, 8, 250, "credit_reserve at 0 from reset");
++    for (int b = 8; b < next_bin; b++) reserve_receive(context_id, b);
++    drain("traffic with credit_reserve at 0");
++    empty_block("ahead of a reserved context");
++    reserved_case(16'hFFF1, 1, 31);
++    empty_block("reserved context done");
++    write_reserve(0);
++  endtask
++
++  // 8 credits withheld at 248 slots in use; the write that clears the bit returns them in one return, CONTROL_RETURN_EDGES
++  // after its transfer; with the bit at 0 the next advance returns its slot, and the write that sets it again takes
++  // nothing back, the reserve building from the advance after it
++  task automatic credit_clear(bit [15:0] context_id);
++    int next_bin;
++    int returns;
++    int credits_before;
++    longint written;
++    reserve_start("credit_reserve cleared");
++    write_credit(1);
++    for (int i = 0; i < 12; i++) reserve_receive(context_id, i);
++    drain("receives for the head messages");
++    delivery_hold = 1;
++    fill_ring(context_id, 12, 256, next_bin);
++    for (int i = 0; i < 8; i++) begin
++      deliver_one();
++      wait_reserve(255 - i, i + 1, "withheld one slot at a time");
++    end
++
++    returns = reserve_releases;
++    write_credit(0);
++    wait_count(COUNT_HEADERS, headers_accepted + 1, "clearing write");
++    written = control_write_cycle;
++    wait_reserve(248, 0, "withheld credits after the clearing write", 100);
++    check_scenario++;
++    if (reserve_releases != returns + 1 || release_count != RESERVE_CREDITS || release_cycle != written + CONTROL_RETURN_EDGES)
++      fail($sformatf("clearing write at %0d: return of %0d withheld credits at %0d, expected %0d at %0d", written, release_count,
++                     release_cycle, RESERVE_CREDITS, written + CONTROL_RETURN_EDGES));
++
++    returns = credit_returns;
++    deliver_one();
++    wait_reserve(247, 0, "a slot passed after the clearing write");
++    check_scenario++;
++    if (credit_returns != returns + 1) fail("a slot passed after the clearing write was not returned");
++
++    returns = credit_returns;
++    credits_before = credits;
++    write_credit(1);
++    wait_count(COUNT_HEADERS, headers_accepted + 1, "setting write");
++    wait_cycles(40);
++    check_scenario++;
++    if (credit_returns != returns || credits != credits_before || withheld != 0) fail("the setting write moved credits");
++    deliver_one();
++    wait_reserve(246, 1, "the reserve after the setting write");
++
++    delivery_hold = 0;
++    for (int b = 12; b < next_bin; b++) reserve_receive(context_id, b);
++    drain("traffic after the clearing write");
++  endtask
++
++  // writes that clear and set the bit, each transferred at an offset from the return of a one-slot advance above 240:
++  // the return follows the new value if the write was transferred CONTROL_RETURN_EDGES or more edges before it
++  task automatic credit_near_threshold(bit [15:0] context_id);
++    int next_bin;
++    int held;
++    int expected;
++    int settled_held;
++    int used;
++    bit acts;
++    bit value;
++    bit seen[2][2];
++    longint base;
++    longint delivery_at;
++    longint header_at;
++    longint return_at;
++    reserve_start("writes near 240 slots in use");
++    write_credit(1);
++    for (int i = 0; i < 12; i++) reserve_receive(context_id, i);
++    drain("receives for the head messages");
++    delivery_hold = 1;
++    fill_ring(context_id, 12, 253, next_bin);
++    used = 253;
++    seen = '{'{0, 0}, '{0, 0}};
++    for (int k = 0; k < 10; k++) begin
++      value = !control_credit;
++      held = withheld;
++      while (dlv_valid !== 1'b1) @(negedge clk);
++      wait_cycles(2);
++      base = cycle;
++      delivery_at = base + 8;
++      header_at = delivery_at + RETURN_EDGES - CONTROL_RETURN_EDGES + k / 2 - 2;
++      while (cycle < delivery_at + 2 || cycle < header_at + 2) begin
++        if (cycle == header_at) write_credit(value);
++        delivery_hold = cycle != delivery_at;
++        @(negedge clk);
++      end
++      delivery_hold = 1;
++      return_at = delivery_release_cycle + RETURN_EDGES;
++      while (cycle < return_at) @(negedge clk);
++      used--;
++      acts = control_write_cycle + CONTROL_RETURN_EDGES <= return_at;
++      if (value) expected = acts ? 1 : 0;
++      else expected = acts ? 0 : ((held + 1 < RESERVE_CREDITS) ? held + 1 : RESERVE_CREDITS);
++      seen[value][acts] = 1;
++      check_scenario++;
++      if (withheld != expected)
++        fail($sformatf("write of %0d at %0d and a return at %0d: %0d withheld, expected %0d", value, control_write_cycle, return_at,
++                       withheld, expected));
++      settled_held = value ? expected : 0;
++      wait_reserve(used, settled_held, "after a write near a return");
++    end
++    check_scenario++;
++    if (!(seen[0][0] && seen[0][1] && seen[1][0] && seen[1][1])) fail("writes near a return did not fall on both sides of it");
++    delivery_hold = 0;
++    for (int b = 12; b < next_bin; b++) reserve_receive(context_id, b);
++    drain("traffic after writes near a return");
++  endtask
++
++  // a reset with the bit set and credits withheld clears the bit, and a write in the first cycle after a reset acts
++  task automatic credit_reset(bit [15:0] context_id);
++    int next_bin;
++    reserve_start("reset with credit_reserve set");
++    write_credit(1);
++    fill_ring(context_id, 8, 252, next_bin);
++    for (int i = 0; i < 8; i++) reserve_receive(context_id, i);
++    while (withheld < 4) @(negedge clk);
++    block_reset(6, 0);
++    wait_count(COUNT_CREDIT_RETURNS, credit_returns + 1, "credits after a reset with credit_reserve set");
++    fill_ring(context_id + 1, 4, 246, next_bin);
++    credit_each_returned(context_id + 1, 0, 4, 246, "credit_reserve after a reset");
++    for (int b = 4; b < next_bin; b++) reserve_receive(context_id + 1, b);
++    drain("traffic after a reset with credit_reserve set");
++
++    first_access_config = 1;
++    first_access_reserve = 0;
++    first_access_credit = 1;
++    block_reset(6, 1);
++    wait_count(COUNT_CREDIT_RETURNS, credit_returns + 1, "credits after a reset with a write in its first cycle");
++    first_access_config = 0;
++    first_access_credit = 0;
++    fill_ring(context_id + 2, 4, 246, next_bin);
++    for (int i = 0; i < 4; i++) begin
++      reserve_receive(context_id + 2, i);
++      wait_reserve(245 - i, i + 1, "the reserve after a write in the first cycle");
++    end
++    for (int b = 4; b < next_bin; b++) reserve_receive(context_id + 2, b);
++    drain("traffic after a write in the first cycle");
++  endtask
++
++  task automatic test_credit_reserve();
++    credit_off(16'h0E00);
++    test_reserve();
++    credit_clear(16'h0E10);
++    credit_near_threshold(16'h0E20);
++    credit_reset(16'h0E30);
++  endtask
++
+   // reserved contexts
+ 
+   function automatic void write_reserve(bit value);
+@@ -2731,7 +3010,7 @@
+   function automatic void loose_end();
+     host_keep_returns = 0;
+     loose = 0;
+-    board.resync(control_age_limit, control_reserve);
++    board.resync(control_age_limit, control_reserve, control_credit);
+     proven_headers = board.log.headers.size();
+     proven_commands = board.log.commands.size();
+   endfunction
+@@ -3170,6 +3449,12 @@
+     loose = 0;
+     first_access_config = 0;
+     control_reserve = 0;
++    control_credit = 0;
++    first_access_credit = 0;
++    release_cycle = -1;
++    release_count = 0;
++    control_write_cycle = -1;
++    delivery_release_cycle = -1;
+     withheld_most = 0;
+     most_states = 0;
+     match_window = 0;
+@@ -3275,6 +3560,7 @@
+       "host_list": test_host_list();
+       "host_ring": test_host_ring();
+       "reserve": test_reserve();
++      "credit_reserve": test_credit_reserve();
+       "reserved_context": test_reserved_context();
+       "host_age": test_host_age();
+       "reset": test_reset();
