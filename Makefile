@@ -2,7 +2,7 @@ BUILD ?= build
 THREADS ?= 8
 CONFIG := signoff/tmu.toml
 
-.PHONY: all ci model signoff signoff-base signoff-revb own-checks signoff-bench signoff-early hand-off FORCE
+.PHONY: all ci model signoff signoff-base signoff-revb signoff-revc own-checks signoff-bench signoff-early hand-off FORCE
 
 all: place
 
@@ -21,6 +21,7 @@ include tools/checks.mk
 include tools/layout.mk
 include eco/eco.mk
 include tools/revb.mk
+include tools/revc.mk
 include tb/bench.mk
 
 # protocol models, outside CI
@@ -38,7 +39,7 @@ signoff-early: $(FLOW_DIR)/3_place.def
 # the landing checks: sources, the flow through placement, equivalence,
 # early sign-off, the floorplan and scan targets and the project's own checks
 CI_STEPS := signoff-bench place equivalence signoff-early check-floorplan check-floorplan-bad \
-  reset-check vt-mix scan-shift checks-fail-demo check-clock-bad bench-drain-bad revb-ci
+  reset-check vt-mix scan-shift checks-fail-demo check-clock-bad bench-drain-bad revb-ci revc-ci
 ci:
 	@passed=0; failed=0; \
 	for step in $(CI_STEPS); do \
@@ -56,18 +57,35 @@ ci:
 feed-points: $(FLOW_DIR)/6_final.def scripts/feed_points.py
 	python3 scripts/feed_points.py $(FLOW_DIR)/6_final.def signoff/feed_points.toml
 
-# the whole sign-off of both revisions: the base layout to GDS, the sign-off command, the project's own checks of
-# what the command does not measure and the hand-off views; then revision B's two ECO stages on the base layout, their
-# equivalence proofs, and the same for revision B; the own checks run whatever the command's verdict, and any
-# failure fails; SIGNOFF_FLAGS=--record renews runs/signoff.csv
+# the whole sign-off of the three revisions: the base layout to GDS, revision B's two ECO stages on it and revision C's
+# metal-only change on revision B, one after another on the layout's cores; then the base and revision B side by
+# side, and revision C after the base, each with the sign-off command, the project's own checks of what the command
+# does not measure, the hand-off views and, for the ECOs, their equivalence proofs; the own checks run whatever the
+# command's verdict, and any failure fails; SIGNOFF_FLAGS=--record renews runs/signoff.csv
 SIGNOFF_FLAGS ?=
 REVB_CONFIG := signoff/tmu-revb.toml
 REVB_VARIABLES = FLOW_DIR=$(BUILD)/revb/flow CHECKS_DIR=$(BUILD)/checks-revb CHECKS_DESIGN=designs/tmu-revb.json \
   CHECKS_SYNTH_NETLIST=$(BUILD)/revb/synth/tmu.v HANDOFF_DIR=$(BUILD)/handoff-revb CLOCK_STAGE=eco \
   CHECK_DEF=$(BUILD)/revb/flow/6_final.def CHECK_PIN_ORDER=$(BUILD)/handoff-revb/tmu_pin_order.txt
+REVC_CONFIG := signoff/tmu-revc.toml
+REVC_VARIABLES = FLOW_DIR=$(BUILD)/revc/flow CHECKS_DIR=$(BUILD)/checks-revc CHECKS_DESIGN=designs/tmu-revc.json \
+  CHECKS_SYNTH_NETLIST=$(BUILD)/revc/synth/tmu.v HANDOFF_DIR=$(BUILD)/handoff-revc CLOCK_STAGE=eco \
+  CHECK_DEF=$(BUILD)/revc/flow/6_final.def CHECK_PIN_ORDER=$(BUILD)/handoff-revc/tmu_pin_order.txt \
+  SPARES_USED=$(BUILD)/revc/flow/eco_spares.txt
 
 signoff:
-	$(MAKE) signoff-base; base=$$?; $(MAKE) signoff-revb; revb=$$?; test $$base -eq 0 -a $$revb -eq 0
+	$(MAKE) gds revb-gds revc-gds
+	start=$$(date +%s); \
+	  { $(MAKE) signoff-base > $(BUILD)/signoff-base.log 2>&1; echo $$? > $(BUILD)/signoff-base.status; \
+	    $(MAKE) signoff-revc > $(BUILD)/signoff-revc.log 2>&1; echo $$? > $(BUILD)/signoff-revc.status; } & \
+	  { $(MAKE) signoff-revb > $(BUILD)/signoff-revb.log 2>&1; echo $$? > $(BUILD)/signoff-revb.status; } & \
+	  wait; \
+	  status=0; \
+	  for revision in base revb revc; do \
+	    grep -h '^signoff: ' $(BUILD)/signoff-$$revision.log; \
+	    test "$$(cat $(BUILD)/signoff-$$revision.status)" = 0 || status=1; \
+	  done; \
+	  echo "signoff: the three sign-offs took $$(( ($$(date +%s) - start) / 60 )) minutes"; exit $$status
 
 signoff-base: gds
 	$(MAKE) feed-points
@@ -80,6 +98,13 @@ signoff-revb: gds
 	  signoff run $(REVB_CONFIG) -D build=$(BUILD) $(SIGNOFF_FLAGS) -j $(THREADS); verdict=$$?; \
 	  $(MAKE) hand-off $(REVB_VARIABLES) && $(MAKE) own-checks $(REVB_VARIABLES); own=$$?; \
 	  echo "signoff: revision B ECOs and proofs exit $$eco, command exit $$verdict, own checks and views exit $$own"; \
+	  test $$eco -eq 0 -a $$verdict -eq 0 -a $$own -eq 0
+
+signoff-revc: gds
+	$(MAKE) revc-gds revc-synth revc-equivalence; eco=$$?; \
+	  signoff run $(REVC_CONFIG) -D build=$(BUILD) $(SIGNOFF_FLAGS) -j $(THREADS); verdict=$$?; \
+	  $(MAKE) hand-off $(REVC_VARIABLES) && $(MAKE) own-checks $(REVC_VARIABLES); own=$$?; \
+	  echo "signoff: revision C change and proof exit $$eco, command exit $$verdict, own checks and views exit $$own"; \
 	  test $$eco -eq 0 -a $$verdict -eq 0 -a $$own -eq 0
 
 # the project's own checks of one revision's final layout

@@ -114,5 +114,9 @@ set hold_cells HB*xp67_ASAP7*
 set routing_adjustment 0.25
 set max_overflow 0
 
+# metal-only change
+# the changed nets route on M2 and M3 alone
+set eco_metal_layers M2-M3
+
 # finish
 set fill_cells {FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_SL}

@@ -1,0 +1,194 @@
+set ::clock_tree_built 1
+source [file join [file dirname [info script]] setup.tcl]
+source [file join [file dirname [info script]] reports.tcl]
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+set phase $::env(ECO_PHASE)
+set touched_file $build/eco_nets.txt
+
+proc pin_of {name pin} {
+  set inst [[ord::get_db_block] findInst $name]
+  if {$inst eq "NULL"} {
+    error "eco: no instance $name"
+  }
+  set iterm [$inst findITerm $pin]
+  if {$iterm eq "NULL"} {
+    error "eco: $name has no pin $pin"
+  }
+  return $iterm
+}
+
+proc net_of {name pin} {
+  set net [[pin_of $name $pin] getNet]
+  if {$net eq "NULL"} {
+    error "eco: $name/$pin is on no net"
+  }
+  return $net
+}
+
+proc eco_net {name} {
+  set net [odb::dbNet_create [ord::get_db_block] $name]
+  if {$net eq "NULL"} {
+    error "eco: net $name exists"
+  }
+  lappend ::eco_touched [$net getName]
+  return $net
+}
+
+proc eco_move {iterm net} {
+  set old [$iterm getNet]
+  if {$old ne "NULL"} {
+    lappend ::eco_touched [$old getName]
+    $iterm disconnect
+  }
+  $iterm connect $net
+  lappend ::eco_touched [$net getName]
+}
+
+# rewire: spare cells take the change, and every net whose pins changed loses its wires
+if {$phase eq "rewire"} {
+  read_extraction $::env(ECO_SPEF)
+  read_sdc $::env(FUNC_SDC)
+  set_propagated_clock [all_clocks]
+  read_extraction $::env(ECO_SPEF)
+  set eco_touched {}
+  set eco_spares {}
+  set cells_before [llength [$block getInsts]]
+  source [file join [file dirname [info script]] eco_$::env(ECO_STEP).tcl]
+  if {[llength [$block getInsts]] != $cells_before} {
+    error "eco: the change added or removed cells"
+  }
+  set touched [lsort -unique $eco_touched]
+  foreach name $touched {
+    set wire [[$block findNet $name] getWire]
+    if {$wire ne "NULL"} {
+      odb::dbWire_destroy $wire
+    }
+  }
+  set file [open $touched_file w]
+  puts $file [join $touched \n]
+  close $file
+  set file [open $build/eco_spares.txt w]
+  puts $file [join [lsort -unique $eco_spares] \n]
+  close $file
+  puts "eco: [llength [lsort -unique $eco_spares]] spare cells used, [llength $touched] nets to route"
+  write_def $build/eco_rewired.def
+  exit
+}
+
+# route: a scratch layout in which every other net is special, its wires fixed shapes, so that the router routes the
+# changed nets alone and on the change's layers only
+if {$phase eq "route"} {
+  set file [open $touched_file]
+  set touched [split [string trim [read $file]] \n]
+  close $file
+
+  set held 0
+  set shapes 0
+  set path [odb::dbWirePath]
+  set shape [odb::dbWirePathShape]
+  foreach net [$block getNets] {
+    if {[$net isSpecial] || [lsearch -exact -sorted $touched [$net getName]] >= 0} continue
+    set wire [$net getWire]
+    if {$wire ne "NULL"} {
+      set swire [odb::dbSWire_create $net FIXED]
+      set iterator [odb::dbWirePathItr]
+      $iterator begin $wire
+      while {[$iterator getNextPath $path]} {
+        while {[$iterator getNextShape $shape]} {
+          set item [$shape cget -shape]
+          if {[$item isVia]} {
+            set via [$item getTechVia]
+            if {$via eq "NULL"} {
+              set via [$item getVia]
+            }
+            lassign [$item getViaXY] vx vy
+            odb::dbSBox_create $swire $via $vx $vy NONE
+          } else {
+            odb::dbSBox_create $swire [$item getTechLayer] [$item xMin] [$item yMin] [$item xMax] [$item yMax] NONE
+          }
+          incr shapes
+        }
+      }
+      odb::dbWire_destroy $wire
+      incr held
+    }
+    $net setSpecial
+  }
+  puts "eco_route: $held nets held as $shapes fixed shapes"
+
+  lassign [split $eco_metal_layers -] bottom top
+  set_routing_layers -signal $eco_metal_layers -clock $eco_metal_layers
+  global_route -allow_congestion
+  detailed_route -output_drc $build/eco_route_drc.rpt -bottom_routing_layer $bottom -top_routing_layer $top -verbose 1
+  write_def $build/eco_routed.def
+  exit
+}
+
+# finish: the spliced layout with the changed nets' routes, checked and written with its netlist and parasitics
+if {$phase eq "finish"} {
+  set file [open $touched_file]
+  set touched [split [string trim [read $file]] \n]
+  close $file
+  set open {}
+  foreach name $touched {
+    set net [$block findNet $name]
+    if {[llength [$net getITerms]] + [llength [$net getBTerms]] > 1 && [$net getWire] eq "NULL"} {
+      lappend open $name
+    }
+  }
+  if {[llength $open]} {
+    error "eco: [llength $open] changed nets have no route, such as [lrange $open 0 4]"
+  }
+  check_placement -verbose -report_file_name $build/eco_legal.rpt
+  drt::check_drc -output_file $build/eco_drc_check.rpt
+  set violations [drc_markers $build/eco_drc_check.rpt]
+  write_def $build/6_final.def
+  write_verilog -remove_cells [concat $fill_cells $tap_master] $build/6_final.v
+
+  # cells against the start, from its components
+  set file [open $::env(ECO_START)]
+  set text [read $file]
+  close $file
+  set start {}
+  set text [string range $text [string first "\nCOMPONENTS " $text] [string first "\nEND COMPONENTS" $text]]
+  foreach {match name master status x y orient} [regexp -all -inline -line \
+      {^\s*- (\S+) (\S+) .*\+ (PLACED|FIXED) \( (-?\d+) (-?\d+) \) (\S+)} $text] {
+    dict set start $name [list $master $x $y $orient]
+  }
+  set added 0
+  set moved 0
+  set resized 0
+  set present {}
+  foreach inst [$block getInsts] {
+    set key [$inst getName]
+    if {![dict exists $start $key]} {
+      incr added
+      continue
+    }
+    dict set present $key 1
+    lassign [dict get $start $key] master x y orient
+    lassign [$inst getLocation] nx ny
+    if {$nx != $x || $ny != $y} {
+      incr moved
+    }
+    if {[[$inst getMaster] getName] ne $master} {
+      incr resized
+    }
+  }
+  set removed [expr {[dict size $start] - [dict size $present]}]
+
+  extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+  write_spef $build/6_final.spef
+  read_extraction $build/6_final.spef
+  read_sdc $::env(FUNC_SDC)
+  set_propagated_clock [all_clocks]
+  read_extraction $build/6_final.spef
+  report_clock_plan eco $build/6_final_clock.rpt
+  report_checks -path_delay max -corner slow -group_path_count 20 -format full_clock_expanded \
+    -fields {slew cap fanout} > $build/6_final_paths.rpt
+  report_checks -path_delay min -corner fast -group_path_count 20 -format full_clock_expanded > $build/6_final_hold.rpt
+  puts [format "eco: %s: %d cells added, %d removed, %d resized, %d moved, %d nets rerouted, %d router violations" \
+    $::env(ECO_STEP) $added $removed $resized $moved [llength $touched] $violations]
+  puts [format "eco: setup %.1f ps at SS, hold %.1f ps at FF" [worst_slack -max -corner slow] [worst_slack -min -corner fast]]
+}
