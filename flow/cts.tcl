@@ -17,7 +17,7 @@ if {[info exists ::env(CTS_STEP)] && $::env(CTS_STEP) eq "shift"} {
   estimate_parasitics -placement
   read_sdc $::env(FUNC_SDC)
   set_propagated_clock [all_clocks]
-  set_dont_touch [get_cells {sram_clock_* clock_delay_* port_buffer_*}]
+  set_dont_touch [get_cells {sram_clock_* clock_delay_* port_buffer_* spare_clock_*}]
   set_dont_touch [get_nets {sram_clock_* clock_delay_*}]
   estimate_parasitics -placement
   puts [format "cts_shift: before repair, hold %.1f ps at SS, %.1f ps at FF" \
@@ -106,8 +106,8 @@ foreach inst [$block getInsts] {
 }
 puts "cts: [llength $sram_pins] SRAM clock pins taken off [$root_net getName]"
 
-# spare flops off the tree as well, so that the builder sees the logic's registers alone; each is hung on the
-# nearest leaf of the free-running tree once it is built
+# spare flops off the tree as well, so that the builder sees the logic's registers alone; they get a branch of
+# their own once the register tree is built
 set spare_clock_pins {}
 foreach inst [$block getInsts] {
   if {[string match spare_*_0 [$inst getName]]} {
@@ -135,54 +135,6 @@ if {$direct} {
   insert_buffer -net [$root_net getName] -buffer_cell $clock_root_buffer -buffer_name clock_root -net_name clock_root
   puts "cts: $direct registers on the clock port, buffered"
 }
-
-# spare flops on the nearest free-running leaf: a tree buffer that drives registers and reaches the clock port
-# through buffers alone
-proc clock_reaches_port {net} {
-  if {[llength [$net getBTerms]]} {
-    return 1
-  }
-  foreach iterm [$net getITerms] {
-    if {![$iterm isOutputSignal]} continue
-    set inst [$iterm getInst]
-    if {![string match BUF* [[$inst getMaster] getName]]} {
-      return 0
-    }
-    return [clock_reaches_port [[$inst findITerm A] getNet]]
-  }
-  return 0
-}
-set leaves {}
-foreach inst [$block getInsts] {
-  if {![string match clkbuf_* [$inst getName]]} continue
-  set net [[$inst findITerm Y] getNet]
-  set registers 0
-  foreach iterm [$net getITerms] {
-    if {[$iterm isInputSignal] && [string match SDFH* [[[$iterm getInst] getMaster] getName]]} {
-      incr registers
-    }
-  }
-  if {$registers && [clock_reaches_port $net]} {
-    lappend leaves [list $net {*}[$inst getLocation]]
-  }
-}
-if {![llength $leaves]} {
-  error "cts: no free-running leaf for the spare flops"
-}
-foreach iterm $spare_clock_pins {
-  lassign [[$iterm getInst] getLocation] x y
-  set best ""
-  foreach leaf $leaves {
-    lassign $leaf net lx ly
-    set distance [expr {abs($lx - $x) + abs($ly - $y)}]
-    if {$best eq "" || $distance < $best_distance} {
-      set best $net
-      set best_distance $distance
-    }
-  }
-  $iterm connect $best
-}
-puts "cts: [llength $spare_clock_pins] spare flops hung on [llength $leaves] free-running leaves"
 
 # SRAM branch
 # a buffer for each channel, where the two clock pins of a pair face each other, one for the channels on each side
@@ -265,6 +217,33 @@ while 1 {
   detailed_placement
   incr stages
 }
+# spare branch
+# tapped where the register tree starts and built by the tree builder for the spare flops alone, then delayed
+# ahead of its root until its flops arrive with the registers at FF, so that a change that takes a spare flop
+# sees the clock that its neighbours see
+set spare_net [clock_net spare_clock]
+foreach iterm $spare_clock_pins {
+  $iterm connect $spare_net
+}
+lassign [[$tree_root getInst] getLocation] root_x root_y
+set spare_root [branch_buffer spare_clock_root $clock_root_buffer $root_x $root_y $spare_net]
+[$spare_root findITerm A] connect [$tree_root getNet]
+clock_tree_synthesis -clk_nets spare_clock -buf_list $clock_buffers -max_skew $clock_max_skew -max_slew $clock_max_slew
+detailed_placement
+set spare_stages 0
+while 1 {
+  estimate_parasitics -placement
+  set spare_arrivals [lmap iterm $spare_clock_pins { clock_arrival [get_pins [pin_name [$iterm getInst] CLK]] fast }]
+  set spare_mean [expr {[tcl::mathop::+ {*}$spare_arrivals] / [llength $spare_arrivals]}]
+  if {$mean_fast - $spare_mean < $spare_delay_step || $spare_stages == 8} break
+  insert_buffer -buffer_cell $clock_delay_buffer -load_pins [get_pins [pin_name $spare_root A]] \
+    -buffer_name spare_clock_delay_$spare_stages -net_name spare_clock_delay_$spare_stages
+  detailed_placement
+  incr spare_stages
+}
+puts [format "cts: spare branch, %d delay stages, spare flops at %.1f ps against the register mean of %.1f ps at FF" \
+  $spare_stages $spare_mean $mean_fast]
+
 report_checks -path_delay min -corner fast -to [get_pins */ce_in] \
   -format full_clock_expanded -fields {slew cap fanout} -group_path_count 3 > $build/4_cts_sram_branch.rpt
 if {$offset < $offset_least} {
@@ -281,7 +260,7 @@ estimate_parasitics -placement
 # scan chains in clock order
 scan_restitch_by_leaf
 estimate_parasitics -placement
-set_dont_touch [get_cells {sram_clock_* clock_delay_* port_buffer_*}]
+set_dont_touch [get_cells {sram_clock_* clock_delay_* port_buffer_* spare_clock_*}]
 set_dont_touch [get_nets {sram_clock_* clock_delay_*}]
 report_clock_plan cts_tree $build/4_cts_tree_clock.rpt
 puts [format "cts: after the tree, setup %.1f ps at SS, hold %.1f ps at FF, setup TNS %.1f ps" \

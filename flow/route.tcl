@@ -10,7 +10,7 @@ set_wire_rc -clock -layer $clock_wire_layer
 estimate_parasitics -placement
 read_sdc $::env(FUNC_SDC)
 set_propagated_clock [all_clocks]
-set_dont_touch [get_cells {sram_clock_* clock_delay_* port_buffer_* scan_in_delay_*}]
+set_dont_touch [get_cells {sram_clock_* clock_delay_* port_buffer_* scan_in_delay_* spare_clock_*}]
 set_dont_touch [get_nets {sram_clock_* clock_delay_*}]
 
 # global route on M2 to M7, since M1 holds the cells' own pins and rails and M8 and M9 carry the supply

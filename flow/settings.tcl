@@ -99,6 +99,7 @@ set sram_clock_pin clk
 set sram_branch_buffer BUFx12f_ASAP7_75t_L
 set clock_delay_buffer BUFx4_ASAP7_75t_L
 set sram_offset_fast {85 130}
+set spare_delay_step 15
 
 # timing repair
 set setup_margin 10
