@@ -197,6 +197,7 @@ set gate_group [spare_group_near $load_x $load_y {}]
 lassign [centre_of [lmap iterm [$write_enable getITerms] { expr {[$iterm isInputSignal] ? $iterm : [continue]} }]] enable_x enable_y
 set group [spare_group_near $enable_x $enable_y [list $gate_group]]
 set flop [spare_cell $group 0 SDFHx1_ASAP7_75t_L]
+lappend eco_registers [list $flop u_match_engine.credit_reserve]
 set credit_reserve_n [net_of $flop QN]
 set reset_nets [nets_computing [dict create reset $reset] {~$reset}]
 lassign [[$block findInst $flop] getLocation] flop_x flop_y

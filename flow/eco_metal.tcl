@@ -53,6 +53,7 @@ if {$phase eq "rewire"} {
   read_extraction $::env(ECO_SPEF)
   set eco_touched {}
   set eco_spares {}
+  set eco_registers {}
   set cells_before [llength [$block getInsts]]
   source [file join [file dirname [info script]] eco_$::env(ECO_STEP).tcl]
   if {[llength [$block getInsts]] != $cells_before} {
@@ -70,6 +71,13 @@ if {$phase eq "rewire"} {
   close $file
   set file [open $build/eco_spares.txt w]
   puts $file [join [lsort -unique $eco_spares] \n]
+  close $file
+
+  # the spare flops that the change takes, each with the register of the RTL that it implements
+  set file [open $build/eco_registers.txt w]
+  foreach item $eco_registers {
+    puts $file [join $item " "]
+  }
   close $file
   puts "eco: [llength [lsort -unique $eco_spares]] spare cells used, [llength $touched] nets to route"
   write_def $build/eco_rewired.def

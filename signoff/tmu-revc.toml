@@ -13,11 +13,11 @@ gds = "$build/revc/flow/6_final.gds"
 
 # cells, their places and fill stay as routed in revision B, and so do ports, pins, pin order, outline and the clock
 # tree; the changed nets route on M2 and M3, and the nets that gained or lost a pin gave up their old wires on M1 to
-# M6, so M7 to M9 and V6 to V9 are left alone
+# M7, so M8, M9 and V7 to V9 are left alone
 [frozen]
 start = "$build/revb/flow/6_final.def"
 keep = ["base_layers", "ports", "pins", "pin_order", "outline", "clock_tree"]
-layers = ["M7", "M8", "M9", "V6", "V7", "V8", "V9"]
+layers = ["M8", "M9", "V7", "V8", "V9"]
 
 # a metal-only change adds, removes, moves and resizes no cell
 [[goal]]
