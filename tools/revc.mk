@@ -39,11 +39,15 @@ $(REVC_FLOW)/6_final.gds: $(REVC_FLOW)/6_final.def flow/merge_gds.py
 	  -r flow/merge_gds.py,$(REVC_FLOW)/6_final_gds.log)
 	grep "^gds" $(REVC_FLOW)/6_final_gds.log && test -s $@
 
-# the change's netlist against revision C's RTL, through that RTL's own synthesis
+# the change's netlist against revision C's RTL, through that RTL's own synthesis; the spare flops that the change
+# takes carry their registers' names in the copy that is proved, since a register that holds its value from power-up
+# until a write never settles and the checker pairs it by name alone
 revc-equivalence: $(REVC_FLOW)/eqcheck/pass
 $(REVC_DIR)/synth/eqcheck/pass: $(REVC_DIR)/synth/tmu.v
 	$(call equivalence_proof,$(REVC_DIR)/synth/eqcheck,$(REVC_RTL),$<,$(REVC_DIR)/synth/hints)
 	touch $@
-$(REVC_FLOW)/eqcheck/pass: $(REVC_FLOW)/6_final.def $(REVC_DIR)/synth/eqcheck/pass
-	$(call netlist_equivalence,$(REVC_FLOW)/eqcheck,$(REVC_DIR)/synth/tmu.v,$(REVC_FLOW)/6_final.v)
+$(REVC_FLOW)/6_final_named.v: $(REVC_FLOW)/6_final.def $(REVC_DIR)/synth/tmu.v flow/name_registers.py
+	python3 flow/name_registers.py $(REVC_FLOW)/6_final.v $(REVC_FLOW)/eco_registers.txt $(REVC_DIR)/synth/tmu.v $@
+$(REVC_FLOW)/eqcheck/pass: $(REVC_FLOW)/6_final_named.v $(REVC_DIR)/synth/eqcheck/pass
+	$(call netlist_equivalence,$(REVC_FLOW)/eqcheck,$(REVC_DIR)/synth/tmu.v,$(REVC_FLOW)/6_final_named.v)
 	touch $@
