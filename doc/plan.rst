@@ -649,6 +649,162 @@ uncertainty of the 5 mW figure and of the resistances, and the drop
 inside the macro below its pins, which the abstract does not show. The
 sign-off IR check on the routed grid gives the figure.
 
+Spare cells
+-----------
+
+The base holds a field of spare cells, so that a change found after its
+base layers are made needs only new metal and via masks. Revision C is
+built from it.
+
+Mix of a group
+~~~~~~~~~~~~~~
+
+The mix follows the logic of the changes known when the field was
+designed: the two steps of revision B and revision C, counted by function.
+The first step is its synthesised patch, the second step and revision C
+are the gates of their scripts.
+
+.. list-table:: Gates of the known changes by function
+   :header-rows: 1
+
+   * - Function
+     - Revision B, step 1
+     - Revision B, step 2
+     - Revision C
+     - In one group
+   * - scan flop
+     - 0
+     - 1
+     - 1
+     - 1 (SDFHx1)
+   * - inverter
+     - 29
+     - 1
+     - 4
+     - 3 (two INVx1, one INVx2)
+   * - buffer
+     - 0
+     - 0
+     - 0
+     - 1 (BUFx2)
+   * - two-input AND, NAND
+     - 9
+     - 2
+     - 2
+     - 2 (NAND2x1, NAND2x2)
+   * - two-input OR, NOR
+     - 15
+     - 1
+     - 1
+     - 2 (NOR2x1, NOR2x2)
+   * - three to five inputs
+     - 13
+     - 3
+     - 1
+     - 2 (NAND3x1, NOR3x1)
+   * - AND-OR and OR-AND
+     - 51
+     - 1
+     - 2
+     - 4 (AOI22, OAI22, AOI21, OAI21)
+   * - XOR, XNOR
+     - 6
+     - 0
+     - 0
+     - 0
+   * - tie
+     -
+     -
+     -
+     - 1 (TIELOx1)
+
+About a third of the gates are inverters and a third AND-OR forms, which
+the AOI and OAI gates with the inverters cover; a multiplexer is an AOI22
+with one inverter. An XOR takes an AOI21 and a NOR2. Each group has one
+flop, because a change rarely needs more than one new register in one
+place. The x2 NAND2 and NOR2 and the NAND3 are there for timing. The
+credit logic of revision B keeps about 150 ps at SS after its repair, and
+a gate that revision C inserts there costs that path 60 to 170 ps,
+depending on its distance and depth. A NAND3 on the inputs of an existing
+AND3 followed by a NAND2 is as deep as the AND3 itself (run field-01).
+
+A group stands in two rows, 3.6 um wide, with every input on the group's
+own TIELOx1 and every output open. Its 16 cells take 1.94 um2.
+
+Count and spacing
+~~~~~~~~~~~~~~~~~
+
+The groups stand on a lattice of 36 x 24 um over the north area (9
+columns of 35.9 um and 4 rows of 22.5 um) and down the middle of every
+channel of the macro band at least 6 um wide, 4 a channel, which are the
+six pair channels and the clock gap. The 1.5 um spaces between pairs and
+the 3 um margins at the east and west ends get no column, since their
+cells are within reach of the next channel.
+
+.. code-block:: text
+
+   groups        9 x 4 + 7 x 4                  =     64
+   cells         64 x 16                        =  1,024   (1.9% of 54,174 logic cells)
+   area          64 x 1.94 um2                  =    124 um2 (1.1% of the cell area)
+   utilisation                                  +   0.2 points
+   reach         half the diagonal of 35.9 x 22.5 = 21.2 um in the north area
+
+The reach target is 30 um, which the usual field of about 1% of the
+cells also gives. The field is denser than that because the block's
+slowest paths are its changed ones: with a group 10 to 25 um from the
+credit logic's gates, revision C's gate cost 170 ps as a NOR2 and an
+inverter of x1 drive (run field-01), and the lattice of 36 x 24 um keeps
+a group within 21 um of any point of the north area. In the band the
+farthest cells are those at the core's east and west ends, about 25 um
+from the nearest channel's group. The floorplan check measures the
+distance from every cell's centre to the nearest group's centre.
+
+Placement, clock and scan
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The groups are placed after timing-driven global placement, at the free
+sites nearest their lattice points: a script finds the rows and their
+cuts around the macros' halos, the placement blockages, the fixed cells
+and the port registers' band by query, and takes the first site pair
+within 8 um whose two rows are free for the group's width. They are then
+fixed, and the logic keeps its places but for legalisation around them.
+Gates and tie cells are kept out of repair (don't-touch), and so are the
+tie nets. The flops are left free, because the tree builder, the scan
+stitch and hold repair on scan links must connect to them, and no repair
+has a reason to resize a flop whose data input is tied.
+
+The spare flops are clocked in the base, so that a metal-only change
+rewires only data pins. Like the SRAM clock pins they are taken off the
+tree before it is built, so that the tree is the same as without the
+field. They then get a branch of their own, which the tree builder
+builds for them alone from a root buffer beside the register tree's
+root, on the net that feeds it, so that the branch runs every cycle. Delay
+buffers ahead of that root bring the spare flops' mean arrival at FF to
+within 15 ps of the registers' (two stages, 219.7 ps against 228.8 ps in
+run field-05), so that a change that takes a spare flop sees the clock
+that its neighbours see. Their clock costs are in the run record of the
+base's sign-off. Scan takes the flops in equal shares, four a chain,
+after the nearest flop of each chain that does not end it, so the
+chains stay balanced at 1,005 to 1,006 flops and none ends on the reset
+synchroniser's first stage.
+
+Metal-only changes
+~~~~~~~~~~~~~~~~~~
+
+A change takes spare cells into use by moving their inputs off the tie
+cell and connecting their outputs, and adds, removes, moves and resizes
+no cell. Fill stays as it is. The changed nets are routed on M2 and M3
+alone, in a scratch copy of the layout in which every other net is held
+as fixed shapes, and their routes are then copied into the layout, so the
+router cannot move a neighbour.
+
+A net that gains or loses a pin gives up its old wires and is routed
+again whole. For revision C those old wires ran on M1 to M7, so the
+masks that change are M1 to M7 and V1 to V6, and M8, M9 and V7 to V9 stay
+as they were. Keeping the old wires and cutting them at the moved
+pins would touch M1 to M3 alone, but the router cannot add a branch to a
+wire that it keeps, and that was not done.
+
 List size
 ---------
 

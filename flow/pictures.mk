@@ -13,3 +13,10 @@ $(FLOW_DIR)/3_place_units.png: $(FLOW_DIR)/3_place.def $(FLOW_DIR)/3_place.v scr
 	python3 scripts/unit_picture.py $< --netlist $(FLOW_DIR)/3_place.v --png $@ \
 	  $(addprefix --lef ,$(UNIT_LEFS)) $(addprefix --region ,$(UNIT_REGIONS)) > $(FLOW_DIR)/3_place_units.rpt
 	cat $(FLOW_DIR)/3_place_units.rpt
+
+# the README's picture: the final base layout by unit, with the spare groups in white
+.PHONY: picture-readme
+picture-readme: $(FLOW_DIR)/6_final.def $(FLOW_DIR)/6_final.v scripts/unit_picture.py
+	python3 scripts/unit_picture.py $(FLOW_DIR)/6_final.def --netlist $(FLOW_DIR)/6_final.v --png doc/layout_units.png \
+	  --width 1600 $(addprefix --lef ,$(UNIT_LEFS)) > $(FLOW_DIR)/6_final_units.rpt
+	cat $(FLOW_DIR)/6_final_units.rpt

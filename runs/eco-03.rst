@@ -96,5 +96,17 @@ Result
      - 23
 
 The second step adds 13 cells, reroutes 41 nets and moves none, as in
-release 1.0. The equivalence proofs and the sign-off of revision B on
+release 1.0. On the final base (run field-05, whose spare flops have a
+clock branch of their own) the same stages gave:
+
+.. code-block:: text
+
+   eco: global route, setup 0.9 ps at SS, hold 9.0 ps at FF
+   eco: 217 cells added or resized by repair, setup 98.5 ps at SS, hold 9.0 ps at FF
+   eco: credit_reserve: 124 cells added, 23 removed, 150 resized, 46 moved, 551 nets rerouted, 0 router violations
+   eco: reserved_contexts: 13 cells added, 0 removed, 0 resized, 0 moved, 41 nets rerouted, 0 router violations
+   eco: setup 113.9 ps at SS before, 113.9 after; hold 8.0 ps at FF before, 8.0 after
+
+The one cell that the first step adds beyond its patch comes from the
+sizing repair, which may rebuild a small cone of logic. The equivalence proofs and the sign-off of revision B on
 this layout are in the records of the sign-off runs.

@@ -33,3 +33,12 @@ drc-seed-01,2026-12-21,53f5377,drc,-,-,-,-,0,-
 signoff-07,2026-12-21,d37d4a1,signoff,89.9,0.0,8.3,0,0,10931
 signoff-07-revb,2026-12-21,d37d4a1,signoff,62.4,0.0,8.3,0,0,10942
 drc-seed-02,2026-12-21,d37d4a1,drc,-,-,-,-,0,-
+field-01,2026-12-21,uncommitted,finish,106.4,0.0,7.7,0,0,11060
+field-02,2026-12-21,uncommitted,finish,46.6,0.0,7.9,0,0,-
+field-03,2026-12-21,uncommitted,finish,64.9,0.0,7.1,0,0,11099
+field-04,2026-12-21,5aa552a,finish,76.3,0.0,8.6,0,0,11094
+eco-03,2026-12-21,5aa552a,eco,76.3,0.0,8.6,0,0,-
+mutants-04,2026-12-21,6191421,bench,-,-,-,-,-,-
+revc-bench-01,2026-12-21,6191421,bench,-,-,-,-,-,-
+revc-eco-01,2026-12-21,uncommitted,eco,107.8,0.0,8.0,0,0,-
+field-05,2026-12-21,uncommitted,finish,118.0,0.0,8.0,0,0,11104

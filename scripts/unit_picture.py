@@ -22,10 +22,11 @@ UNITS = [
     ("ring_manager", "ring manager", (240, 50, 230)),
     ("delivery", "delivery", (191, 239, 69)),
     ("completion", "completion", (0, 160, 150)),
-    ("reset", "reset sync", (255, 255, 255)),
+    ("reset", "reset sync", (190, 190, 110)),
     ("clock", "clock tree", (170, 110, 40)),
     ("port", "port buffers", (170, 255, 195)),
     ("hold", "hold buffers", (150, 150, 150)),
+    ("spare", "spare cells", (255, 255, 255)),
     ("none", "unassigned", (85, 85, 85)),
 ]
 UNIT_INDEX = {unit[0]: index for index, unit in enumerate(UNITS)}
@@ -48,6 +49,7 @@ NAME_RULES = [
     (r"clkbuf|clockgate|sram_clock|clock_delay|clock_root", "clock"),
     (r"port_buffer|scan_in_delay|input\d|output\d", "port"),
     (r"hold\d", "hold"),
+    (r"spare_\d+_", "spare"),
 ]
 NAME_RULE = re.compile("|".join("(?P<%s>^(?:%s))" % (unit, pattern) for pattern, unit in NAME_RULES))
 
@@ -476,6 +478,7 @@ def main():
     rank = np.where(labels < VOTING, 1, 2)
     rank[labels == UNIT_INDEX["none"]] = 0
     rank[members[labels] < 100] = 3
+    rank[labels == UNIT_INDEX["spare"]] = 3
     small = rank == 3
     px1[small] = np.maximum(px1[small], px0[small] + 4)
     py1[small] = np.maximum(py1[small], py0[small] + 4)
