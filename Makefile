@@ -64,11 +64,11 @@ feed-points: $(FLOW_DIR)/6_final.def scripts/feed_points.py
 # command's verdict, and any failure fails; SIGNOFF_FLAGS=--record renews runs/signoff.csv
 SIGNOFF_FLAGS ?=
 REVB_CONFIG := signoff/tmu-revb.toml
-REVB_VARIABLES = FLOW_DIR=$(BUILD)/revb/flow CHECKS_DIR=$(BUILD)/checks-revb CHECKS_DESIGN=designs/tmu-revb.json \
+REVB_VARIABLES = REVISION_DIR=$(BUILD)/revb/flow CHECKS_DIR=$(BUILD)/checks-revb CHECKS_DESIGN=designs/tmu-revb.json \
   CHECKS_SYNTH_NETLIST=$(BUILD)/revb/synth/tmu.v HANDOFF_DIR=$(BUILD)/handoff-revb CLOCK_STAGE=eco \
   CHECK_DEF=$(BUILD)/revb/flow/6_final.def CHECK_PIN_ORDER=$(BUILD)/handoff-revb/tmu_pin_order.txt
 REVC_CONFIG := signoff/tmu-revc.toml
-REVC_VARIABLES = FLOW_DIR=$(BUILD)/revc/flow CHECKS_DIR=$(BUILD)/checks-revc CHECKS_DESIGN=designs/tmu-revc.json \
+REVC_VARIABLES = REVISION_DIR=$(BUILD)/revc/flow CHECKS_DIR=$(BUILD)/checks-revc CHECKS_DESIGN=designs/tmu-revc.json \
   CHECKS_SYNTH_NETLIST=$(BUILD)/revc/synth/tmu.v HANDOFF_DIR=$(BUILD)/handoff-revc CLOCK_STAGE=eco \
   CHECK_DEF=$(BUILD)/revc/flow/6_final.def CHECK_PIN_ORDER=$(BUILD)/handoff-revc/tmu_pin_order.txt \
   SPARES_USED=$(BUILD)/revc/flow/eco_spares.txt

@@ -2,6 +2,8 @@ THREADS ?= 8
 BUILD ?= build
 FLOW_HOME ?= /opt/orfs/flow
 FLOW_DIR ?= $(BUILD)/flow
+# the final layout that the checks read: the base's, or an ECO revision's
+REVISION_DIR ?= $(FLOW_DIR)
 SHIFT_SDC ?= constraints/tmu_shift.sdc
 FUNC_SDC ?= constraints/tmu_func.sdc
 CHECK_DEF ?= $(FLOW_DIR)/3_place.def
@@ -14,19 +16,19 @@ CHECK_FLOORPLAN = THREADS=$(THREADS) FLOW_HOME=$(FLOW_HOME) PLACED_DEF=$(CHECK_D
 .PHONY: picture check-floorplan check-floorplan-bad pin-order hold-buffers hold-margins
 
 # hold buffers of the final layout by the path that they delay
-hold-buffers: $(FLOW_DIR)/6_final.def scripts/hold_buffers.tcl
-	LAYOUT_DEF=$(FLOW_DIR)/6_final.def FLOW_HOME=$(FLOW_HOME) openroad -no_splash -threads $(THREADS) -exit scripts/hold_buffers.tcl \
-	  > $(FLOW_DIR)/hold_buffers.log 2>&1 || { tail -20 $(FLOW_DIR)/hold_buffers.log; exit 1; }
-	grep '^hold_buffers' $(FLOW_DIR)/hold_buffers.log
+hold-buffers: $(REVISION_DIR)/6_final.def scripts/hold_buffers.tcl
+	LAYOUT_DEF=$(REVISION_DIR)/6_final.def FLOW_HOME=$(FLOW_HOME) openroad -no_splash -threads $(THREADS) -exit scripts/hold_buffers.tcl \
+	  > $(REVISION_DIR)/hold_buffers.log 2>&1 || { tail -20 $(REVISION_DIR)/hold_buffers.log; exit 1; }
+	grep '^hold_buffers' $(REVISION_DIR)/hold_buffers.log
 
 # hold margins of the final layout at the ports and inside
-hold-margins: $(FLOW_DIR)/6_final.def scripts/hold_margins.tcl
+hold-margins: $(REVISION_DIR)/6_final.def scripts/hold_margins.tcl
 	for sdc in $(FUNC_SDC) $(SHIFT_SDC); do \
-	  THREADS=$(THREADS) FLOW_HOME=$(FLOW_HOME) FLOW_BUILD=$(FLOW_DIR) FLOW_INPUT=$(FLOW_DIR)/6_final.def FUNC_SDC=$$sdc \
-	    LAYOUT_SPEF=$(FLOW_DIR)/6_final.spef openroad -no_splash -threads $(THREADS) -exit scripts/hold_margins.tcl \
+	  THREADS=$(THREADS) FLOW_HOME=$(FLOW_HOME) FLOW_BUILD=$(REVISION_DIR) FLOW_INPUT=$(REVISION_DIR)/6_final.def FUNC_SDC=$$sdc \
+	    LAYOUT_SPEF=$(REVISION_DIR)/6_final.spef openroad -no_splash -threads $(THREADS) -exit scripts/hold_margins.tcl \
 	    || exit 1; \
-	done > $(FLOW_DIR)/hold_margins.log 2>&1 || { tail -20 $(FLOW_DIR)/hold_margins.log; exit 1; }
-	grep '^hold_margins' $(FLOW_DIR)/hold_margins.log
+	done > $(REVISION_DIR)/hold_margins.log 2>&1 || { tail -20 $(REVISION_DIR)/hold_margins.log; exit 1; }
+	grep '^hold_margins' $(REVISION_DIR)/hold_margins.log
 
 # the committed as-built pin order, renewed from the floorplan
 pin-order: $(FLOW_DIR)/1_floorplan.def
@@ -41,8 +43,8 @@ $(FLOW_DIR)/3_place.png: $(FLOW_DIR)/3_place.def flow/picture.tcl
 	test -s $@
 
 check-floorplan: $(CHECK_DEF) scripts/check_floorplan.tcl
-	$(CHECK_FLOORPLAN) > $(FLOW_DIR)/check_floorplan.log 2>&1; status=$$?; \
-	  grep -E '^(pass|MISS)|^check_floorplan' $(FLOW_DIR)/check_floorplan.log; exit $$status
+	$(CHECK_FLOORPLAN) > $(REVISION_DIR)/check_floorplan.log 2>&1; status=$$?; \
+	  grep -E '^(pass|MISS)|^check_floorplan' $(REVISION_DIR)/check_floorplan.log; exit $$status
 
 # the checker must fail on a layout broken on purpose, once for each kind of miss
 check-floorplan-bad: $(FLOW_DIR)/3_place.def scripts/check_floorplan.tcl tests/cases/check_floorplan_bad.tcl
@@ -56,8 +58,8 @@ check-floorplan-bad: $(FLOW_DIR)/3_place.def scripts/check_floorplan.tcl tests/c
 
 # SRAM clock offset and tree figures of the routed block
 CLOCK_STAGE ?= finish
-check-clock: $(FLOW_DIR)/6_final.def scripts/check_clock.py
-	python3 scripts/check_clock.py --stage $(CLOCK_STAGE) $(FLOW_DIR)/6_final_clock.rpt
+check-clock: $(REVISION_DIR)/6_final.def scripts/check_clock.py
+	python3 scripts/check_clock.py --stage $(CLOCK_STAGE) $(REVISION_DIR)/6_final_clock.rpt
 
 # a report whose SRAM branch arrives 50 ps ahead must fail
 check-clock-bad: scripts/check_clock.py tests/cases/clock_report_bad.rpt
