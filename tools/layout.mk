@@ -2,6 +2,7 @@ THREADS ?= 8
 BUILD ?= build
 FLOW_HOME ?= /opt/orfs/flow
 FLOW_DIR ?= $(BUILD)/flow
+REVISION_DIR ?= $(FLOW_DIR)
 FUNC_SDC ?= constraints/tmu_func.sdc
 SHIFT_SDC ?= constraints/tmu_shift.sdc
 export FLOW_HOME THREADS
@@ -70,10 +71,10 @@ $(FLOW_DIR)/6_final.gds: $(FLOW_DIR)/6_final.def $(call layout_sources,gds)
 # corner alone loaded) and one for the shift constraints
 HANDOFF_DIR ?= $(BUILD)/handoff
 SOURCES_handoff = flow/handoff.tcl $(LAYOUT_COMMON) $(SHIFT_SDC)
-handoff_step = $(call layout_logged,$(LAYOUT_ENV) $(2) FLOW_INPUT=$(FLOW_DIR)/6_final.def HANDOFF_DIR=$(HANDOFF_DIR) HANDOFF_STEP=$(1) \
+handoff_step = $(call layout_logged,FLOW_BUILD=$(REVISION_DIR) FUNC_SDC=$(FUNC_SDC) $(2) FLOW_INPUT=$(REVISION_DIR)/6_final.def HANDOFF_DIR=$(HANDOFF_DIR) HANDOFF_STEP=$(1) \
   $(PINNED) laypnr -threads $(THREADS) -exit flow/handoff.tcl,$(HANDOFF_DIR)/$(1).log)
 hand-off: $(HANDOFF_DIR)/tmu_fast.lib
-$(HANDOFF_DIR)/tmu_fast.lib: $(FLOW_DIR)/6_final.gds $(call layout_sources,handoff)
+$(HANDOFF_DIR)/tmu_fast.lib: $(REVISION_DIR)/6_final.gds $(call layout_sources,handoff)
 	mkdir -p $(HANDOFF_DIR)
 	$(call handoff_step,views,)
 	$(call handoff_step,slow,)
