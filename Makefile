@@ -110,7 +110,7 @@ signoff-revc: gds
 # the project's own checks of one revision's final layout
 own-checks:
 	$(MAKE) check-floorplan check-clock reset-check reset-check-netlist; status=$$?; \
-	  $(MAKE) vt-mix PLACED_DEF=$(FLOW_DIR)/6_final.def || status=1; \
-	  $(MAKE) scan-shift SCAN_NETLIST=$(FLOW_DIR)/6_final.v || status=1; \
+	  $(MAKE) vt-mix PLACED_DEF=$(REVISION_DIR)/6_final.def || status=1; \
+	  $(MAKE) scan-shift SCAN_NETLIST=$(REVISION_DIR)/6_final.v || status=1; \
 	  $(MAKE) hold-margins || status=1; \
 	  exit $$status
