@@ -326,3 +326,117 @@ every run.
        completion of a later header shows the write in effect.
      - ``test=reserved_context`` (reset in mid-traffic with the bit at 1,
        the write in the first cycle after the reset ends)
+
+Revision C
+----------
+
+The section Revision C of the Tiber-TMU interface, with the switch of the
+credit reserve by CONTROL bit 2, was reviewed against the final RTL of
+revision C, which a metal-only change implements as it stands. Each
+finding below was shown with a failing case, and the specification, the
+integration guide or the testbench was fixed as stated, never the RTL. U,
+W and P are as in revision B, ``t`` is the edge of a CONTROL write's
+transfer and ``e`` the edge at which it takes effect. Tests are runs of the
+revision C testbench.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 40 8 36 12
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - 1
+     - With U = 248, W = 8 and P = 0, a clearing write takes effect at
+       ``e``. A 4-slot eager header taken from the port at ``e`` or
+       ``e + 1`` gets protocol error code 1, where the section counted
+       ``256 - U`` = 8 free slots while the bit is 0. The section also said
+       that no credit is withheld while the bit is 0, and elsewhere that W
+       falls to 0 only at ``e + 2``.
+     - medium
+     - Code 1 and the ring-head cause count ``256 - U - W`` whatever the
+       bit, and W is 0 with the bit at 0 only from the clearing return at
+       ``e + 2``. Edge ``e + 1`` is named as the one edge at which the bit
+       is 0 and the withheld credits still count as taken. The testbench
+       judges a header sent beyond the parser's credits on the free slots
+       at the edge that takes it from the port.
+     - ``test=credit_reserve`` (a header taken at ``e + 1`` is rejected,
+       the same header one edge later accepted), run revc-bench-02
+   * - 2
+     - W = 8 and the advance of the clearing return passes one 4-slot
+       message. ``crd_count`` is 12, P rises by 12 and U falls by 4, where
+       the section gave a rise of 8 and no change in U.
+     - low
+     - At the clearing return W falls to 0, P rises by W + n and U falls
+       by n, n being the slots passed.
+     - credit check in every run
+   * - 3
+     - Between a reset and the return of 256, P = U = W = 0, while the
+       section held P + U + W = 256 at every edge. The integration guide
+       said the same.
+     - low
+     - The sum holds from the return of 256 that follows a reset,
+       whatever the bit does, as in revision B. The integration guide
+       now says so too.
+     - credit check in every run, which counts the ring as full until
+       that return
+   * - 4
+     - In host mode with no refused resume, a clearing write is issued at
+       once, as every header is. The section said that headers wait
+       throughout host mode and that a write sent then takes effect when
+       it issues, one edge earlier than the rule it gives first.
+     - low
+     - Headers wait while host mode drains and flushes and after a
+       refused resume, and a write held there takes effect one edge after
+       it issues, as in every mode.
+     - credit check, which accepts either value from ``t + 5`` to the
+       completion of a later header; no run checks the edge in host mode
+   * - 5
+     - A CONTROL write is transferred at ``t`` while a wildcard receive
+       sweeps. A sweep step issues at ``t + 1``, the write at ``t + 3``,
+       and the first return to follow it is at ``t + 6``, where the section
+       gave ``t + 5`` with no header or command waiting.
+     - low
+     - The edges ``t + 2`` and ``t + 3`` are stated for no operation
+       issued at ``t + 1`` as well, and a sweep step is named as one that
+       delays the write by one edge. The bound of at least three edges
+       holds.
+     - credit check, which takes ``t + 5`` as the earliest edge only; no
+       run writes the bit during a sweep
+   * - 6
+     - The parser turns the reserve off with CONTROL value 0x0. age_limit
+       then acts as 4, so host mode starts at age 16, and
+       ``reserve_contexts`` is cleared while entries in reserved contexts
+       may be stored. Neither revision's rule asked a write of
+       ``credit_reserve`` to carry the other fields.
+     - low
+     - One rule in revision C and in the integration guide: every write
+       loads every field of CONTROL and must carry every field that is to
+       be kept. Revision B's sentence in Reserved contexts is unchanged.
+     - none; the testbench builds every CONTROL value from all its fields
+   * - 7
+     - ``t + 5`` was given twice, and ``e + 2`` in the timing, the
+       clearing paragraph and the setting paragraph.
+     - low
+     - Each is given once, in Timing of a write, where the return at
+       ``e + 2`` after a clearing write is named the clearing return. The
+       outcomes table repeats them by design, as in revision B.
+     - none (wording)
+   * - 8
+     - Checked, not a fault. With the bit at 0 the ring-head cause reads
+       the ring manager's free count, which follows the credit pointer
+       and lags the base block's count by one edge after each advance, so
+       host mode might start at another cycle than in the base block.
+     - none
+     - None needed. The lag can only hold the stall condition high for
+       one more cycle, right after the head advances onto an unmatched
+       message. A stall ends only by a claim, timed as in the base block,
+       and the extra cycle joins a stall run only if a header is allocated
+       at the next edge, which restarts the 16-cycle count. Nothing at the
+       ports shows the lag, and the specification does not state it.
+     - A differential simulation against the base block in a harness
+       outside the repository, not a run of this project: 6 seeds of
+       230,000 cycles, every port matched on every cycle. No project run
+       covers it.

@@ -10,13 +10,15 @@ and the design and its derivations in the Tiber-TMU plan.
 Views
 -----
 
-The block is handed off in two revisions, the base block and revision B,
+The block is handed off in three revisions: the base block, revision B,
 which adds two functional changes as ECOs on the base layout (section
-Revision B). ``make signoff`` writes the views of each from its final
-database, those of the base under ``build/handoff/`` and those of
-revision B under ``build/handoff-revb/``, with the same file names. Both
-revisions have the same outline, pins, pin order, macros, grid and clock
-tree, so the abstract and the pin order are the same for both.
+Revision B), and revision C, a metal-only change on revision B's layout
+(section Revision C). ``make signoff`` writes the views of each from its
+final database, those of the base under ``build/handoff/``, of revision B
+under ``build/handoff-revb/`` and of revision C under
+``build/handoff-revc/``, with the same file names. All three have the
+same outline, pins, pin order, macros, grid and clock tree, so the
+abstract and the pin order are the same for all.
 
 .. list-table::
    :header-rows: 1
@@ -199,13 +201,13 @@ two-flop synchroniser, so the chip needs no reset synchroniser for it.
 When the block is in reset after ``rst_n`` changes is given in the
 Tiber-TMU interface, section Reset.
 
-Every flop of the block is on one of 16 scan chains of 1,001 or 1,002
+Every flop of the block is on one of 16 scan chains of 1,005 or 1,006
 flops, from ``scan_in[i]`` to ``scan_out[i]``, shifted at up to 100 MHz
-with ``scan_en`` high. ``scan_en`` also enables every clock gate, so the
-whole block shifts. The chain order is that of the netlist: each chain
-runs through its flops one clock leaf at a time. In revision B chain 4
-holds one flop more, 1,002. In the functional mode ``scan_en`` must be held
-low.
+with ``scan_en`` high. The 64 spare flops are among them, four a chain.
+``scan_en`` also enables every clock gate, so the whole block shifts. The
+chain order is that of the netlist: each chain runs through its flops one
+clock leaf at a time. In revision B one chain holds one flop more. In
+the functional mode ``scan_en`` must be held low.
 
 Revision B
 ----------
@@ -260,16 +262,45 @@ parser sets it, while the reserved contexts act as in revision B once
 After every reset of the block the receive parser sends one CONTROL
 write as its first header, with ``credit_reserve``, ``reserve_contexts``
 and age_limit at the values that are to hold. The write needs no credit
-and may be sent in the first cycle after the reset ends. Every later
-write to CONTROL, a host_request among them, must carry the same
-``credit_reserve`` unless the parser means to change it. Until its owner
-approves the reserve, the parser keeps the bit at 0.
+and may be sent in the first cycle after the reset ends. Every write
+loads every field of CONTROL, so every later write must carry the values
+of ``credit_reserve``, ``reserve_contexts`` and age_limit that are to be
+kept, a host_request and a write meant to change only the bit among them.
+Until its owner approves the reserve, the parser keeps the bit at 0.
 
 The parser may change the bit at any time. A write that clears it
-returns every withheld credit in one return, two cycles after the write
-takes effect and five cycles after its transfer when nothing waits ahead
-of it, and a write that sets it takes no credit back. The parser's count
-of credits, the slots in use and the withheld credits add up to 256
-throughout, so the parser needs no action of its own at either write.
+returns every withheld credit in one return, and a write that sets it
+takes no credit back (Tiber-TMU interface, section Timing of a write,
+gives the edges). From the return of 256 after a reset, the parser's
+count of credits, the slots in use and the withheld credits add up to
+256, so the parser needs no action of its own at either write. A header
+sent beyond the parser's credits can still be rejected just after a
+clearing write, because the withheld credits count as taken until their
+return.
 ``hdr_data[18]`` is read in the base block already, so the list of unread
 inputs is the same for all three revisions.
+
+Spare cells
+-----------
+
+The base holds 64 groups of spare cells for changes after its base
+layers are made (Tiber-TMU plan, section Spare cells). They stand on a
+lattice of 36 x 24 um over the north area and four down each channel of
+the macro band, so that every cell has a group within 30 um. A group is a
+scan flop on a free-running branch of the clock tree and 14 gates: three inverters, a
+buffer, NAND2 and NOR2 of x1 and x2 drive, NAND3, NOR3, AOI22, OAI22,
+AOI21 and OAI21. The gates' inputs are tied low by the group's own tie
+cell and their outputs are open, so the gates draw only leakage, and the
+flops draw the power of their clock pins. Their
+instance names are ``spare_NN_K``, the group ``NN`` and the cell ``K`` in
+the order of the group's two rows, the flop being ``spare_NN_0``.
+
+A metal-only change rewires spare cells and adds, removes, moves and
+resizes no cell, so the base layers, the fill and the clock tree stay
+(``make revc-eco`` is the example). A spare flop keeps its clock and its
+place on its scan chain and takes a new data input. The masks that change
+are those of the metal and via layers on which the changed nets ran or
+now run. Revision C uses 12 cells of three groups and changes M1 to M7
+and V1 to V6. For the chip the views of the block change in timing and
+netlist only: outline, pins, obstructions and the grid stay as they are.
+

@@ -860,64 +860,77 @@ that this section does not change is as described for revision B.
      -
 
 The bit is written in-band like the rest of CONTROL, by a configuration
-beat with address 0, where it is ``hdr_data[18]``. Every write to CONTROL
-writes it, and a write that sets host_request, reserve_contexts or
-age_limit must carry the value of ``credit_reserve`` that is to be kept.
+beat with address 0, where it is ``hdr_data[18]``. Every write loads every
+field of CONTROL, so each write must carry the value of every field that
+is to be kept. A write of 0x0 that is meant only to clear
+``credit_reserve`` also clears ``reserve_contexts`` and makes age_limit
+act as 4.
 
-While the bit is 0 the block returns credits as the base block does,
-from the first return that follows the write that cleared it (see Timing
-of a write). Every slot that the head passes is returned at the return
-edge of its advance, no credit is withheld, and protocol error code 1 and the
-ring-head cause of host mode count the free slots as ``256 - U``. While
-the bit is 1 the credit reserve acts exactly as given in Credit reserve.
-The counts ``P``, ``U`` and ``W`` and the return edge are those of that
-section, and ``P + U + W = 256`` holds at every edge whatever the bit
-does.
+While the bit is 1 the credit reserve acts exactly as given in Credit
+reserve. While the bit is 0 the block returns credits as the base block
+does, from the first return that follows the write that cleared it (see
+Timing of a write), and every slot that the head passes is returned at the
+return edge of its advance. The counts ``P``, ``U`` and ``W`` and the
+return edge are those of Credit reserve, and ``P + U + W = 256`` holds at
+every edge from the return of 256 that follows a reset, whatever the bit
+does. Protocol error code 1 and the ring-head cause of host mode count the
+free slots as ``256 - U - W`` whatever the bit, as in Credit reserve.
+``W`` is 0 while the bit is 0 only from the clearing return on (see
+Timing of a write).
 
 Timing of a write
 ~~~~~~~~~~~~~~~~~
 
 A write of ``credit_reserve`` takes effect one edge after the
-configuration header issues, at the same edge as age_limit and
-reserve_contexts. With that edge ``e``, every return at edge ``e + 2`` or
-later follows the new value, and every return up to edge ``e + 1`` the
-old one. A write transferred at edge ``t``, with no backpressure and no
-other header or command waiting in the block, issues at edge ``t + 2``
-and takes effect at edge ``t + 3``, so the return at edge ``t + 5`` is
-the first that follows it. Headers wait in host mode (see Host mode), and
-a write sent then takes effect when it issues. The edge ``e`` is not seen
-at the ports. It is at least three edges after the write's transfer, and
-before the completion of any header that the parser sent after the
-write.
+configuration header issues, in every mode, at the same edge as age_limit
+and reserve_contexts. With that edge ``e``, every return up to edge
+``e + 1`` follows the old value and every later return the new one. For a
+write that clears the bit, the return at edge ``e + 2`` is called the
+clearing return. A write transferred at edge ``t`` issues at edge
+``t + 2`` and takes effect at edge ``t + 3`` when there is no
+backpressure, no other header or command is waiting in the block and no
+operation issues at edge ``t + 1``, so the return at edge ``t + 5`` is the
+first that follows it. A step of a wildcard receive's sweep can issue at
+edge ``t + 1``, and the write then takes effect one edge later. Headers
+wait while host mode drains and flushes, and after a refused resume (see
+Host mode). A write held there takes effect one edge after it
+issues. The edge ``e`` is not seen at the ports. It is at least three edges
+after the write's transfer, and before the completion of any header that
+the parser sent after the write.
 
-A write that clears the bit returns every withheld credit in one return
-at edge ``e + 2``, together with the slots that the head passes in that
-return, and nothing stays withheld. With nothing withheld and no slot
-passed at that edge, no return is made. Withheld credits are therefore
-back with the parser two edges after the write takes effect, and five
-edges after its transfer in an idle block. No credit is lost: ``W`` falls
-to 0 and ``P`` rises by the same count at that return edge, and ``U`` does
-not change.
+A write that clears the bit returns every withheld credit in the clearing
+return, together with the slots that the head passes in that return, and
+nothing stays withheld. With nothing withheld and no slot passed, the
+clearing return is not made. At the clearing return ``W`` falls to 0,
+``P`` rises by ``W + n`` and ``U`` falls by ``n``, where ``n`` is the
+number of slots passed, so no credit is lost.
 
-A write that sets the bit takes no credit back. Returns from edge
-``e + 2`` on follow the rule of the reserve, which builds up from the
-slots that later advances pass while more than 240 slots are in use. A
-write that sets the bit with more than 240 slots in use therefore
-withholds nothing until the head next advances, as after a burst in
-revision B.
+The withheld credits count as taken until the clearing return, although
+the bit is 0 from edge ``e``. A header that the block takes from its port at edge
+``e + 1`` therefore finds the bit at 0 and the withheld credits still
+taken, and one taken at the edge of the clearing return finds them free.
+A parser that keeps to its credits never meets this edge, because ``P``
+rises by the withheld credits only at the clearing return.
+
+A write that sets the bit takes no credit back. The returns that follow
+it take the rule of the reserve, which builds up from the slots that
+later advances pass while more than 240 slots are in use. A write that
+sets the bit with more than 240 slots in use therefore withholds nothing
+until the head next advances, as after a burst in revision B.
 
 This is the behaviour that the least logic gives. The bit only gates the
 reserve's threshold condition, so that a clearing write acts on the
-returns as an advance to 240 slots in use does. Holding the withheld
-credits until the next advance, or withholding at the write, would each
-need state of its own.
+returns as an advance to 240 slots in use does, and the free count follows
+the returns. Holding the withheld credits until the next advance,
+withholding at the write, or freeing them at the write would each need
+state of its own.
 
 A reset clears ``credit_reserve`` to 0 with the reserve, and the return
 of 256 after the reset covers any credit withheld before it. After every
-reset the parser writes CONTROL again as its first header, with
-``credit_reserve``, ``reserve_contexts`` and age_limit. The write needs no
-credit and may be sent in the first cycle after the reset ends. Until it
-takes effect the block returns credits as the base block does.
+reset the parser writes CONTROL again as its first header, with every
+field at the value that is to hold. The write needs no credit and may be
+sent in the first cycle after the reset ends. Until it takes effect the
+block returns credits as the base block does.
 
 The base block and revision B ignore bit 2 of the CONTROL value.
 Revision C reads it as ``hdr_data[18]`` of a configuration beat, an input

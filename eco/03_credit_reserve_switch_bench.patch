@@ -4,11 +4,17 @@ The model keeps credit_reserve from each CONTROL write and holds the rule
 of the reserve, which the bench applies to every return with the value
 that acts. A write acts from five edges after its transfer at the
 earliest and by the completion of a later header at the latest, and a
-return in between that only one value gives shows which. Run
-test=credit_reserve runs test=reserve with the bit set and adds the bit at
-0 from reset, a clearing write with 8 credits withheld and its bound,
-writes on both sides of a return near 240 slots in use, a reset with the
-bit set, and a write in the first cycle after a reset.
+return in between that only one value gives shows which. A write that a
+directed section sends to an idle block acts from exactly five edges
+after its transfer. A header sent beyond the parser's credits is judged
+on the free slots at the edge that takes it from the port, with the
+returns of that edge and the one before it. Run test=credit_reserve runs
+test=reserve with the bit set and adds the bit at 0 from reset, a
+clearing write with 8 credits withheld and its bound, writes on both
+sides of a return near 240 slots in use, a reset with the bit set, a
+write in the first cycle after a reset, and a 4-slot eager header sent
+without credits after a clearing write with 8 withheld, rejected when
+taken one edge after the write takes effect and accepted one edge later.
 
 --- a/tb/tmu_model.sv
 +++ b/tb/tmu_model.sv
@@ -123,7 +129,15 @@ bit set, and a write in the first cycle after a reset.
    localparam int RESET_ENTRY_CYCLES = 3;
    localparam int RESET_EXIT_CYCLES = 4;
    localparam int RESET_RETURN_CYCLES = 64;
-@@ -228,6 +230,18 @@
+@@ -220,6 +222,7 @@
+   int withheld;
+   int port_slots[$];
+   longint port_transfer[$];
++  bit port_ahead[$];
+   longint taken_edge[$];
+   int taken_slots[$];
+   int taken_settled;
+@@ -228,6 +231,21 @@
    int reserve_releases;
    int withheld_most;
  
@@ -134,7 +148,10 @@ bit set, and a write in the first cycle after a reset.
 +  bit credit_write_value[$];
 +  longint credit_write_cycle[$];
 +  int credit_write_header[$];
++  bit credit_write_exact[$];
++  bit control_exact;
 +  longint control_write_cycle;
++  longint header_taken_at;
 +  longint release_cycle;
 +  int release_count;
 +  longint delivery_release_cycle;
@@ -142,7 +159,29 @@ bit set, and a write in the first cycle after a reset.
    // payload path model and the port values it steps on, one cycle late
    payload_path path;
    writer_entry path_header;
-@@ -558,6 +572,12 @@
+@@ -537,7 +555,21 @@
+     writer_entry entry;
+     int kind;
+     int length;
++    int ahead;
++    bit decided;
++    bit judged_ahead;
+     h = new();
++
++    // a header beyond the parser's credits is judged on the free slots when the block takes it, one edge on
++    judged_ahead = 0;
++    if (short) begin
++      ahead = credits_ahead(decided);
++      if (!decided) fail("a header beyond the credits meets a return that the bench cannot predict");
++      judged_ahead = ahead != 0;
++      short = slots > credits + ahead;
++      if (!short) credits -= slots;
++    end
++
+     kind = int'(item.beat[1:0]);
+     length = int'(item.beat[109:80]);
+     h.context_id = item.beat[23:8];
+@@ -558,6 +590,13 @@
      end else if (kind == 2) begin
        h.kind = (item.beat[15:8] == 8'd0) ? HEADER_CONFIG : HEADER_ERROR;
        h.error = (item.beat[15:8] == 8'd0) ? 0 : 5;
@@ -150,22 +189,115 @@ bit set, and a write in the first cycle after a reset.
 +        credit_write_value.push_back(item.beat[18]);
 +        credit_write_cycle.push_back(cycle);
 +        credit_write_header.push_back(board.log.headers.size());
++        credit_write_exact.push_back(control_exact);
 +        control_write_cycle = cycle;
 +      end
      end else if (kind == 0 && length > MAX_EAGER_BYTES) begin
        h.kind = HEADER_ERROR;
        h.error = 2;
-@@ -859,17 +879,51 @@
+@@ -621,6 +660,7 @@
+     headers_accepted++;
+     port_slots.push_back(h.kind == HEADER_MESSAGE ? slots : 0);
+     port_transfer.push_back(cycle);
++    port_ahead.push_back(judged_ahead);
+     activity++;
+     if (item.fence) header_fence_index = board.log.headers.size() - 1;
+     if (kind == 0 && !item.with_payload)
+@@ -839,9 +879,13 @@
+   // a header leaves the port at the edge before a cycle with hdr_ready high, and takes its slots there
+   function automatic void port_step();
+     if (port_slots.size() != 0 && port_transfer[0] <= cycle - 2 && hdr_ready === 1'b1) begin
++      if (port_ahead[0] && port_transfer[0] != cycle - 2)
++        fail($sformatf("a header beyond the credits, judged for edge %0d, was taken at %0d", port_transfer[0] + 1, cycle - 1));
++      header_taken_at = cycle - 1;
+       taken_edge.push_back(cycle - 1);
+       taken_slots.push_back(port_slots.pop_front());
+       void'(port_transfer.pop_front());
++      void'(port_ahead.pop_front());
+     end
+     while (taken_edge.size() != 0 && taken_edge[0] <= cycle - 2) begin
+       taken_settled += taken_slots.pop_front();
+@@ -859,17 +903,118 @@
      return ring[0].message < 0;
    endfunction
  
++  function automatic void credit_write_drop();
++    credit_applied = credit_write_value.pop_front();
++    void'(credit_write_cycle.pop_front());
++    void'(credit_write_header.pop_front());
++    void'(credit_write_exact.pop_front());
++  endfunction
++
 +  // CONTROL writes up to the last header shown to have taken effect act on the returns
 +  function automatic void credit_settle_proven();
-+    while (credit_write_header.size() != 0 && credit_write_header[0] < proven_headers) begin
-+      credit_applied = credit_write_value.pop_front();
-+      void'(credit_write_cycle.pop_front());
-+      void'(credit_write_header.pop_front());
++    while (credit_write_header.size() != 0 && credit_write_header[0] < proven_headers) credit_write_drop();
++  endfunction
++
++  // a write sent to an idle block acts from exactly CONTROL_RETURN_EDGES after its transfer
++  function automatic void credit_settle_exact();
++    while (credit_write_exact.size() != 0 && credit_write_exact[0] && credit_write_cycle[0] + CONTROL_RETURN_EDGES <= cycle)
++      credit_write_drop();
++  endfunction
++
++  // the values of credit_reserve that may act on the return at an edge
++  function automatic void credit_values_at(longint at, output bit may_rest, output bit may_act);
++    may_act = credit_applied;
++    may_rest = !credit_applied;
++    foreach (credit_write_value[i]) begin
++      if (credit_write_cycle[i] + CONTROL_RETURN_EDGES > at) break;
++      if (credit_write_exact[i]) begin
++        may_act = credit_write_value[i];
++        may_rest = !credit_write_value[i];
++      end else if (credit_write_value[i]) begin
++        may_act = 1;
++      end else begin
++        may_rest = 1;
++      end
 +    end
++  endfunction
++
++  // credits that the returns at this edge and the next add, from the releases seen and the headers taken; decided is 0
++  // where an open value of credit_reserve, or the return after a reset, changes them
++  function automatic int credits_ahead(output bit decided);
++    int found[$];
++    bit may[2][2];
++    credit_values_at(cycle, may[0][0], may[0][1]);
++    credit_values_at(cycle + 1, may[1][0], may[1][1]);
++    for (int first = 0; first < 2; first++)
++      for (int second = 0; second < 2; second++) begin
++        int index;
++        int held;
++        int passed_sum;
++        int added;
++        if (!may[0][first] || !may[1][second]) continue;
++        index = 0;
++        held = withheld;
++        passed_sum = passed_total;
++        added = 0;
++        for (int ahead = 0; ahead < 2; ahead++) begin
++          longint at;
++          int taken;
++          int passed;
++          int keep;
++          at = cycle + ahead;
++          taken = taken_settled;
++          foreach (taken_edge[i])
++            if (taken_edge[i] <= at - 2) taken += taken_slots[i];
++          passed = 0;
++          while (index < ring.size() && ring[index].message >= 0 && ring[index].released &&
++                 ring[index].released_at <= at - RETURN_EDGES)
++            passed += ring[index++].slots;
++          passed_sum += passed;
++          keep = reserve_kept(ahead == 0 ? first : second, taken - passed_sum, held + passed);
++          added += held + passed - keep;
++          held = keep;
++        end
++        found.push_back(added);
++      end
++    decided = !front_reset();
++    foreach (found[i])
++      if (found[i] != found[0]) decided = 0;
++    return found[0];
 +  endfunction
 +
 +  // a return showed the value that acts: the earliest write that can have given it has taken effect
@@ -173,11 +305,7 @@ bit set, and a write in the first cycle after a reset.
 +    if (credit_applied == value) return;
 +    for (int i = 0; i < eligible; i++)
 +      if (credit_write_value[i] == value) begin
-+        for (int k = 0; k <= i; k++) begin
-+          void'(credit_write_value.pop_front());
-+          void'(credit_write_cycle.pop_front());
-+          void'(credit_write_header.pop_front());
-+        end
++        for (int k = 0; k <= i; k++) credit_write_drop();
 +        credit_applied = value;
 +        return;
 +      end
@@ -206,10 +334,11 @@ bit set, and a write in the first cycle after a reset.
 +    bit fits_resting;
      check_credits++;
 +    credit_settle_proven();
++    credit_settle_exact();
      if (front_reset()) begin
        if (crd_valid === 1'b1) begin
          credit_returns++;
-@@ -892,21 +946,36 @@
+@@ -892,21 +1037,36 @@
      passed_total += passed;
      in_use = taken_settled - passed_total;
      total = withheld + passed;
@@ -258,7 +387,7 @@ bit set, and a write in the first cycle after a reset.
      end
      withheld = keep;
      if (withheld > withheld_most) withheld_most = withheld;
-@@ -919,6 +988,7 @@
+@@ -919,6 +1079,7 @@
        if (ring[i].message == message) begin
          ring[i].released = 1;
          ring[i].released_at = cycle;
@@ -266,7 +395,7 @@ bit set, and a write in the first cycle after a reset.
          return;
        end
      fail($sformatf("delivery of message %0d, which holds no slots", message));
-@@ -939,6 +1009,10 @@
+@@ -939,8 +1100,14 @@
      ring.push_back(r);
      ring_used = SLOTS;
      withheld = 0;
@@ -274,10 +403,14 @@ bit set, and a write in the first cycle after a reset.
 +    credit_write_value.delete();
 +    credit_write_cycle.delete();
 +    credit_write_header.delete();
++    credit_write_exact.delete();
      port_slots.delete();
      port_transfer.delete();
++    port_ahead.delete();
      taken_edge.delete();
-@@ -1338,6 +1412,7 @@
+     taken_slots.delete();
+     taken_settled = 0;
+@@ -1338,6 +1505,7 @@
      reset_low = 1;
      reset_fall_cycle = cycle;
      control_reserve = 0;
@@ -285,7 +418,7 @@ bit set, and a write in the first cycle after a reset.
      path.lose();
      restart_epoch();
  
-@@ -1385,6 +1460,7 @@
+@@ -1385,6 +1553,7 @@
      if (first_access_config) begin
        control_age_limit = 14;
        control_reserve = first_access_reserve;
@@ -293,7 +426,7 @@ bit set, and a write in the first cycle after a reset.
        item = config_item(8'd0, control_value(0));
        header_busy = 1;
        header_item = item;
-@@ -1478,6 +1554,7 @@
+@@ -1478,6 +1647,7 @@
    task automatic drain(string where, int limit = DRAIN_LIMIT);
      longint start;
      string reason;
@@ -301,7 +434,7 @@ bit set, and a write in the first cycle after a reset.
      start = cycle;
      while (!drained(reason)) begin
        @(negedge clk);
-@@ -1489,6 +1566,11 @@
+@@ -1489,6 +1659,11 @@
      end
      if (cycle - start > longest_drain) longest_drain = cycle - start;
      if (board.states.size() > most_states) most_states = board.states.size();
@@ -313,7 +446,7 @@ bit set, and a write in the first cycle after a reset.
    endtask
  
    // pacing only, until the ports have been idle for a few cycles
-@@ -1528,7 +1610,7 @@
+@@ -1528,7 +1703,7 @@
    endfunction
  
    function automatic bit [31:0] control_value(bit host_request);
@@ -322,7 +455,7 @@ bit set, and a write in the first cycle after a reset.
    endfunction
  
    function automatic void write_age_limit(int value);
-@@ -2460,6 +2542,7 @@
+@@ -2460,6 +2635,7 @@
    endtask
  
    task automatic test_reserve();
@@ -330,7 +463,7 @@ bit set, and a write in the first cycle after a reset.
      test_host_ring();
      reserve_threshold(16'h0F00);
      reserve_burst(16'h0F10);
-@@ -2468,6 +2551,202 @@
+@@ -2468,6 +2644,264 @@
      reserve_reset(16'h0F40);
    endtask
  
@@ -522,18 +655,80 @@ bit set, and a write in the first cycle after a reset.
 +    drain("traffic after a write in the first cycle");
 +  endtask
 +
++  // 8 credits withheld at 248 slots in use and a 4-slot eager header sent without credits after a clearing write to an
++  // idle block; e is CONTROL_RETURN_EDGES - 2 after the write's transfer, and the withheld credits are free only from e + 2
++  task automatic credit_clear_header(bit [15:0] context_id, int offset);
++    int next_bin;
++    int errors_before;
++    int headers_before;
++    int expected_errors;
++    int expected_used;
++    longint written;
++    longint planned;
++    longint transferred;
++    parser_item item;
++    reserve_start($sformatf("a header at e + %0d after a clearing write", offset));
++    set_stalls(0, 0, 0, 100, 100);
++    write_credit(1);
++    for (int i = 0; i < 12; i++) reserve_receive(context_id, i);
++    drain("receives for the head messages");
++    delivery_hold = 1;
++    fill_ring(context_id, 12, 256, next_bin);
++    for (int i = 0; i < 8; i++) begin
++      deliver_one();
++      wait_reserve(255 - i, i + 1, "withheld one slot at a time");
++    end
++    check_scenario++;
++    if (credits != 0) fail($sformatf("the parser holds %0d credits at 248 slots in use with 8 withheld", credits));
++
++    errors_before = error_seen[1];
++    headers_before = headers_accepted;
++    control_exact = 1;
++    write_credit(0);
++    item = slot_item(context_id, next_bin, 4);
++    item.forced = 1;
++    item.gap = CONTROL_RETURN_EDGES - 3 + offset;
++    send(item);
++    wait_count(COUNT_HEADERS, headers_before + 2, "clearing write and a header without credits");
++    control_exact = 0;
++    written = control_write_cycle;
++    transferred = board.log.headers[board.log.headers.size() - 1].accepted;
++    planned = written + CONTROL_RETURN_EDGES - 2 + offset;
++    if (transferred != planned) fail($sformatf("header transferred at %0d, planned for %0d", transferred, planned));
++    wait_cycles(40);
++
++    expected_errors = (offset == 0) ? 1 : 0;
++    expected_used = (offset == 0) ? 248 : 252;
++    check_scenario++;
++    if (header_taken_at != transferred + 1)
++      fail($sformatf("header transferred at %0d taken at %0d, not at the next edge", transferred, header_taken_at));
++    if (release_cycle != written + CONTROL_RETURN_EDGES || release_count != RESERVE_CREDITS)
++      fail($sformatf("clearing write at %0d: return of %0d withheld credits at %0d, expected %0d at %0d", written, release_count,
++                     release_cycle, RESERVE_CREDITS, written + CONTROL_RETURN_EDGES));
++    if (error_seen[1] != errors_before + expected_errors || ring_used != expected_used || withheld != 0)
++      fail($sformatf("header taken at e + %0d: %0d no-slot errors, %0d slots in use, expected %0d and %0d", offset + 1,
++                     error_seen[1] - errors_before, ring_used, expected_errors, expected_used));
++
++    delivery_hold = 0;
++    for (int b = 12; b < next_bin; b++) reserve_receive(context_id, b);
++    if (offset != 0) reserve_receive(context_id, next_bin);
++    drain("traffic after a header without credits");
++  endtask
++
 +  task automatic test_credit_reserve();
 +    credit_off(16'h0E00);
 +    test_reserve();
 +    credit_clear(16'h0E10);
 +    credit_near_threshold(16'h0E20);
 +    credit_reset(16'h0E30);
++    credit_clear_header(16'h0E40, 0);
++    credit_clear_header(16'h0E50, 1);
 +  endtask
 +
    // reserved contexts
  
    function automatic void write_reserve(bit value);
-@@ -2731,7 +3010,7 @@
+@@ -2731,7 +3165,7 @@
    function automatic void loose_end();
      host_keep_returns = 0;
      loose = 0;
@@ -542,7 +737,7 @@ bit set, and a write in the first cycle after a reset.
      proven_headers = board.log.headers.size();
      proven_commands = board.log.commands.size();
    endfunction
-@@ -3170,6 +3449,12 @@
+@@ -3170,6 +3604,14 @@
      loose = 0;
      first_access_config = 0;
      control_reserve = 0;
@@ -551,11 +746,13 @@ bit set, and a write in the first cycle after a reset.
 +    release_cycle = -1;
 +    release_count = 0;
 +    control_write_cycle = -1;
++    control_exact = 0;
++    header_taken_at = -1;
 +    delivery_release_cycle = -1;
      withheld_most = 0;
      most_states = 0;
      match_window = 0;
-@@ -3275,6 +3560,7 @@
+@@ -3275,6 +3717,7 @@
        "host_list": test_host_list();
        "host_ring": test_host_ring();
        "reserve": test_reserve();

@@ -42,3 +42,4 @@ mutants-04,2026-12-21,6191421,bench,-,-,-,-,-,-
 revc-bench-01,2026-12-21,6191421,bench,-,-,-,-,-,-
 revc-eco-01,2026-12-21,uncommitted,eco,107.8,0.0,8.0,0,0,-
 field-05,2026-12-21,uncommitted,finish,118.0,0.0,8.0,0,0,11104
+revc-bench-02,2026-12-21,uncommitted,bench,-,-,-,-,-,-
