@@ -782,8 +782,9 @@ root, on the net that feeds it, so that the branch runs every cycle. Delay
 buffers ahead of that root bring the spare flops' mean arrival at FF to
 within 15 ps of the registers' (two stages, 219.7 ps against 228.8 ps in
 run field-05), so that a change that takes a spare flop sees the clock
-that its neighbours see. Their clock costs are in the run record of the
-base's sign-off. Scan takes the flops in equal shares, four a chain,
+that its neighbours see. The flops' clock pins and the 34 buffers of
+their branch draw 0.41 mW on the workload at TT, 0.4% of the block's
+power (run signoff-08). Scan takes the flops in equal shares, four a chain,
 after the nearest flop of each chain that does not end it, so the
 chains stay balanced at 1,005 to 1,006 flops and none ends on the reset
 synchroniser's first stage.

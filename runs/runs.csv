@@ -41,5 +41,7 @@ eco-03,2026-12-21,5aa552a,eco,76.3,0.0,8.6,0,0,-
 mutants-04,2026-12-21,6191421,bench,-,-,-,-,-,-
 revc-bench-01,2026-12-21,6191421,bench,-,-,-,-,-,-
 revc-eco-01,2026-12-21,uncommitted,eco,107.8,0.0,8.0,0,0,-
-field-05,2026-12-21,uncommitted,finish,118.0,0.0,8.0,0,0,11104
+field-05,2026-12-21,e83a63b,finish,118.0,0.0,8.0,0,0,11104
 revc-bench-02,2026-12-21,uncommitted,bench,-,-,-,-,-,-
+signoff-08,2026-12-22,0d80abb,signoff,126.7,0.0,7.3,0,0,11114
+signoff-revc-01,2026-12-22,0d80abb,signoff,120.8,0.0,7.4,0,0,11130
