@@ -103,23 +103,23 @@ balances against, is:
      - Mean register arrival
      - Register skew
    * - SS
-     - 381 ps
-     - 33 ps
+     - 370 ps
+     - 31 ps
    * - TT
-     - 279 ps
+     - 272 ps
      - not reported
    * - FF
-     - 221 ps
-     - 21 ps
+     - 217 ps
+     - 24 ps
 
-The mean arrivals are the sign-off command's (run signoff-06, and the
-same in revision B), the skews those of the final layout's own report.
-The interface registers along the north edge lie within 15 ps of the
-mean at SS and 10 ps at FF. The twelve SRAM clock pins are on an early
-branch, 104 to 120 ps ahead of the mean at FF, which the chip does not
-see. The figures are those of the final layout of run signoff-06 and are
-the same in revision B, whose one new register joins an existing clock
-gate's leaf.
+The mean arrivals are the sign-off command's (run signoff-08, the base
+with the spare field), the skews those of the final layout's own report;
+the spare flops are among the registers. The interface registers along
+the north edge lie within 12 ps of the mean at SS and 8 ps at FF. The
+twelve SRAM clock pins are on an early branch, 102 to 118 ps ahead of the
+mean at FF, which the chip does not see. Revisions B and C keep the tree
+as built: revision B's one new register joins an existing clock gate's
+leaf, and revision C's flop is a spare flop already on the tree.
 
 Timing at the ports
 -------------------
@@ -241,10 +241,12 @@ read in the base block already, so the list of unread inputs is the
 same for both revisions.
 
 Timing of revision B is the base block's except on the paths that the
-ECOs touched: its worst setup slack at SS, 62.4 ps against the base's
-89.9 ps, is on the credit reserve's paths from ``head_q`` into the ring
-manager's stall flag and free count. Hold, the port budgets and the clock
-figures are those of the base block.
+ECOs touched: its worst setup slack at SS is 120.9 ps against the base's
+126.7 ps (runs signoff-revb-02 and signoff-08), and the credit reserve's
+paths from ``head_q`` into the ring manager's free count keep more after
+the first step's sizing repair. Hold, the port budgets and the clock
+figures are those of the base block, and revision C's are those of
+revision B (run signoff-revc-01).
 
 Revision C
 ----------

@@ -45,3 +45,4 @@ field-05,2026-12-21,e83a63b,finish,118.0,0.0,8.0,0,0,11104
 revc-bench-02,2026-12-21,uncommitted,bench,-,-,-,-,-,-
 signoff-08,2026-12-22,0d80abb,signoff,126.7,0.0,7.3,0,0,11114
 signoff-revc-01,2026-12-22,0d80abb,signoff,120.8,0.0,7.4,0,0,11130
+signoff-revb-02,2026-12-22,0d80abb,signoff,120.9,0.0,7.4,0,0,11130
