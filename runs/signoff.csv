@@ -3,19 +3,19 @@ tmu,bench_cycles,15243
 tmu,bench_header_latency_cycles,7
 tmu,bench_match_mops,468.7
 tmu,bench_payload_gbps,480
-tmu,cell_area_um2,10930.8
+tmu,cell_area_um2,11114
 tmu,core_area_um2,58067.5
 tmu,die_area_um2,59158.6
 tmu,excepted_endpoints,68
 tmu,exceptions,10
-tmu,hold_slack_ns,0.008278
+tmu,hold_slack_ns,0.007343
 tmu,max_delays_ns,1.566
 tmu,period_ns,1.06667
-tmu,power_mw,109.411
-tmu,setup_slack_ns,0.089913
+tmu,power_mw,110.003
+tmu,setup_slack_ns,0.126711
 tmu,synth_cells,54317
-tmu,timed_endpoints,70478
-tmu,wire_length_um,790388
+tmu,timed_endpoints,70606
+tmu,wire_length_um,796425
 tmu-revb,bench_cycles,15243
 tmu-revb,bench_header_latency_cycles,7
 tmu-revb,bench_match_mops,468.7
