@@ -47,3 +47,4 @@ signoff-08,2026-12-22,0d80abb,signoff,126.7,0.0,7.3,0,0,11114
 signoff-revc-01,2026-12-22,0d80abb,signoff,120.8,0.0,7.4,0,0,11130
 signoff-revb-02,2026-12-22,0d80abb,signoff,120.9,0.0,7.4,0,0,11130
 signoff-09,2026-12-22,0d80abb,signoff,126.7,0.0,7.3,0,0,11114
+signoff-10,2026-12-22,0d80abb,signoff-record,120.9,0.0,7.4,0,-,11130

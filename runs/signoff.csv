@@ -20,16 +20,33 @@ tmu-revb,bench_cycles,15243
 tmu-revb,bench_header_latency_cycles,7
 tmu-revb,bench_match_mops,468.7
 tmu-revb,bench_payload_gbps,480
-tmu-revb,cell_area_um2,10941.9
+tmu-revb,cell_area_um2,11130.4
 tmu-revb,core_area_um2,58067.5
 tmu-revb,die_area_um2,59158.6
 tmu-revb,excepted_endpoints,68
 tmu-revb,exceptions,10
-tmu-revb,hold_slack_ns,0.008278
+tmu-revb,hold_slack_ns,0.00736
 tmu-revb,max_delays_ns,1.566
 tmu-revb,period_ns,1.06667
-tmu-revb,power_mw,109.416
-tmu-revb,setup_slack_ns,0.062352
+tmu-revb,power_mw,110.022
+tmu-revb,setup_slack_ns,0.120853
 tmu-revb,synth_cells,53914
-tmu-revb,timed_endpoints,70482
-tmu-revb,wire_length_um,791792
+tmu-revb,timed_endpoints,70610
+tmu-revb,wire_length_um,797859
+tmu-revc,bench_cycles,15243
+tmu-revc,bench_header_latency_cycles,7
+tmu-revc,bench_match_mops,468.7
+tmu-revc,bench_payload_gbps,480
+tmu-revc,cell_area_um2,11130.4
+tmu-revc,core_area_um2,58067.5
+tmu-revc,die_area_um2,59158.6
+tmu-revc,excepted_endpoints,68
+tmu-revc,exceptions,10
+tmu-revc,hold_slack_ns,0.007372
+tmu-revc,max_delays_ns,1.566
+tmu-revc,period_ns,1.06667
+tmu-revc,power_mw,110.022
+tmu-revc,setup_slack_ns,0.120846
+tmu-revc,synth_cells,54783
+tmu-revc,timed_endpoints,70612
+tmu-revc,wire_length_um,798199
