@@ -8,11 +8,12 @@ all: place
 
 # a stage reruns when the content of its sources changes, not their dates,
 # because the build folder outlives the checkout
+# each make writes its own temporary sum and renames it, because the sign-off lanes check the same sums side by side
 sources = $(BUILD)/sums/$(1).md5
 $(BUILD)/sums/%.md5: FORCE
 	@mkdir -p $(@D)
-	@md5sum $(SOURCES_$*) > $@.new
-	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+	@md5sum $(SOURCES_$*) > $@.$$$$.new; \
+	  if cmp -s $@.$$$$.new $@; then rm $@.$$$$.new; else mv $@.$$$$.new $@; fi
 
 include tools/tmu.mk
 include flow/flow.mk

@@ -6,6 +6,7 @@ each rail. A feed point is placed on every M9 strap of the rail under each
 pad, every 4 um along the pad's height.
 """
 import argparse
+import os
 import re
 import sys
 
@@ -94,8 +95,11 @@ def main():
         body = ", ".join('["M9", %.3f, %.3f]' % point for point in sorted(set(points)))
         lines.append("sources.%s = [%s]" % (net, body))
         print("feed_points: %s %d points under the pads" % (net, len(set(points))))
-    with open(args.output, "w") as handle:
+    # renamed into place, because a sign-off running beside this one may be reading the file
+    temporary = "%s.%d" % (args.output, os.getpid())
+    with open(temporary, "w") as handle:
         handle.write("\n".join(lines) + "\n")
+    os.replace(temporary, args.output)
 
 
 if __name__ == "__main__":
