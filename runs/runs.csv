@@ -48,3 +48,6 @@ signoff-revc-01,2026-12-22,0d80abb,signoff,120.8,0.0,7.4,0,0,11130
 signoff-revb-02,2026-12-22,0d80abb,signoff,120.9,0.0,7.4,0,0,11130
 signoff-09,2026-12-22,0d80abb,signoff,126.7,0.0,7.3,0,0,11114
 signoff-10,2026-12-22,0d80abb,signoff-record,120.9,0.0,7.4,0,-,11130
+signoff-11,2026-12-22,65c47c6,signoff,126.7,0.0,7.3,0,0,11114
+signoff-11-revb,2026-12-22,65c47c6,signoff,120.9,0.0,7.4,0,0,11130
+signoff-11-revc,2026-12-22,65c47c6,signoff,120.8,0.0,7.4,0,0,11130
