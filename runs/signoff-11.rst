@@ -1,5 +1,5 @@
 signoff-11: ``make signoff`` with the release bars, in one call on a clean checkout
-==================================================================================
+===================================================================================
 
 Commit 65c47c6 was cloned into an empty folder on 2026-12-22, its build
 folder pointed at an empty folder, and
