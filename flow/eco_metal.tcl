@@ -36,22 +36,38 @@ proc eco_net {name} {
 }
 
 proc eco_move {iterm net} {
+  set pin [list [[$iterm getInst] getName] [[$iterm getMTerm] getName]]
   set old [$iterm getNet]
   if {$old ne "NULL"} {
     lappend ::eco_touched [$old getName]
+    lappend ::eco_lost [list [$old getName] {*}$pin]
     $iterm disconnect
   }
   $iterm connect $net
   lappend ::eco_touched [$net getName]
+  lappend ::eco_gained [list [$net getName] {*}$pin]
 }
 
-# rewire: spare cells take the change, and every net whose pins changed loses its wires
+# one line for each shape of a pin: net, role, instance, pin, layer, box
+proc pin_lines {net role iterm} {
+  set lines {}
+  foreach geometry [$iterm getGeometries] {
+    lassign $geometry layer rect
+    lappend lines [format "%s %s %s %s %s %d %d %d %d" $net $role [[$iterm getInst] getName] [[$iterm getMTerm] getName] \
+      [$layer getName] [$rect xMin] [$rect yMin] [$rect xMax] [$rect yMax]]
+  }
+  return $lines
+}
+
+# rewire: spare cells take the change; the changed nets keep their wires, which are cut at the lost pins afterwards
 if {$phase eq "rewire"} {
   read_extraction $::env(ECO_SPEF)
   read_sdc $::env(FUNC_SDC)
   set_propagated_clock [all_clocks]
   read_extraction $::env(ECO_SPEF)
   set eco_touched {}
+  set eco_lost {}
+  set eco_gained {}
   set eco_spares {}
   set eco_registers {}
   set cells_before [llength [$block getInsts]]
@@ -60,14 +76,33 @@ if {$phase eq "rewire"} {
     error "eco: the change added or removed cells"
   }
   set touched [lsort -unique $eco_touched]
-  foreach name $touched {
-    set wire [[$block findNet $name] getWire]
-    if {$wire ne "NULL"} {
-      odb::dbWire_destroy $wire
-    }
-  }
   set file [open $touched_file w]
   puts $file [join $touched \n]
+  close $file
+
+  # the pins of every changed net, and those that it lost, with their shapes
+  set gained {}
+  foreach item $eco_gained {
+    dict set gained $item 1
+  }
+  set lines {}
+  foreach name $touched {
+    set net [$block findNet $name]
+    if {[llength [$net getBTerms]]} {
+      error "eco: the changed net $name has a port"
+    }
+    foreach iterm [$net getITerms] {
+      if {[$iterm getSigType] in {POWER GROUND}} continue
+      set key [list $name [[$iterm getInst] getName] [[$iterm getMTerm] getName]]
+      lappend lines {*}[pin_lines $name [expr {[dict exists $gained $key] ? "gained" : "keep"}] $iterm]
+    }
+  }
+  foreach item [lsort -unique $eco_lost] {
+    lassign $item name inst pin
+    lappend lines {*}[pin_lines $name lost [pin_of $inst $pin]]
+  }
+  set file [open $build/eco_pins.txt w]
+  puts $file [join $lines \n]
   close $file
   set file [open $build/eco_spares.txt w]
   puts $file [join [lsort -unique $eco_spares] \n]
@@ -79,27 +114,59 @@ if {$phase eq "rewire"} {
     puts $file [join $item " "]
   }
   close $file
-  puts "eco: [llength [lsort -unique $eco_spares]] spare cells used, [llength $touched] nets to route"
+  puts "eco: [llength [lsort -unique $eco_spares]] spare cells used, [llength $touched] nets changed"
   write_def $build/eco_rewired.def
   exit
 }
 
 # route: a scratch layout in which every other net is special, its wires fixed shapes, so that the router routes the
-# changed nets alone and on the change's layers only
+# new nets and the branches alone and on the change's layers only
+# a net that gains pins routes a branch from the gained pins to its kept pin nearest them, since the router cannot add
+# a branch to a wire that it keeps; the cut wires are held as the fixed shapes of a stand-in net, so that every routed
+# net, the branch included, keeps its spacing to them
 if {$phase eq "route"} {
-  set file [open $touched_file]
-  set touched [split [string trim [read $file]] \n]
+  set routes {}
+  set file [open $::env(ECO_ROUTES)]
+  foreach line [split [string trim [read $file]] \n] {
+    dict set routes [lindex $line 0] [lrange $line 1 end]
+  }
   close $file
+  if {![dict size $routes]} {
+    error "eco_route: no net to route"
+  }
+
+  set branches 0
+  dict for {name route} $routes {
+    if {[lindex $route 0] ne "branch"} continue
+    set net [$block findNet $name]
+    set terminals {}
+    foreach {inst pin} [lrange $route 1 end] {
+      lappend terminals [pin_of $inst $pin]
+    }
+    foreach iterm [$net getITerms] {
+      if {[$iterm getSigType] ni {POWER GROUND} && $iterm ni $terminals} {
+        $iterm disconnect
+      }
+    }
+    incr branches
+  }
 
   set held 0
   set shapes 0
   set path [odb::dbWirePath]
   set shape [odb::dbWirePathShape]
   foreach net [$block getNets] {
-    if {[$net isSpecial] || [lsearch -exact -sorted $touched [$net getName]] >= 0} continue
+    if {[$net isSpecial]} continue
     set wire [$net getWire]
+    set routed [dict exists $routes [$net getName]]
     if {$wire ne "NULL"} {
-      set swire [odb::dbSWire_create $net FIXED]
+      if {$routed} {
+        set owner [odb::dbNet_create $block "eco_held_[$net getName]"]
+        $owner setSpecial
+      } else {
+        set owner $net
+      }
+      set swire [odb::dbSWire_create $owner FIXED]
       set iterator [odb::dbWirePathItr]
       $iterator begin $wire
       while {[$iterator getNextPath $path]} {
@@ -121,9 +188,11 @@ if {$phase eq "route"} {
       odb::dbWire_destroy $wire
       incr held
     }
-    $net setSpecial
+    if {!$routed} {
+      $net setSpecial
+    }
   }
-  puts "eco_route: $held nets held as $shapes fixed shapes"
+  puts "eco_route: $held nets held as $shapes fixed shapes, [dict size $routes] nets to route, $branches of them branches"
 
   lassign [split $eco_metal_layers -] bottom top
   set_routing_layers -signal $eco_metal_layers -clock $eco_metal_layers
@@ -196,7 +265,7 @@ if {$phase eq "finish"} {
   report_checks -path_delay max -corner slow -group_path_count 20 -format full_clock_expanded \
     -fields {slew cap fanout} > $build/6_final_paths.rpt
   report_checks -path_delay min -corner fast -group_path_count 20 -format full_clock_expanded > $build/6_final_hold.rpt
-  puts [format "eco: %s: %d cells added, %d removed, %d resized, %d moved, %d nets rerouted, %d router violations" \
+  puts [format "eco: %s: %d cells added, %d removed, %d resized, %d moved, %d nets changed, %d router violations" \
     $::env(ECO_STEP) $added $removed $resized $moved [llength $touched] $violations]
   puts [format "eco: setup %.1f ps at SS, hold %.1f ps at FF" [worst_slack -max -corner slow] [worst_slack -min -corner fast]]
 }

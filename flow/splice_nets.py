@@ -13,36 +13,48 @@ def net_entries(text):
     return entries
 
 
+def routing(entry):
+    """the routing statements of one net entry, without the keyword that opens them"""
+    body = entry.rstrip()[:-1]
+    position = body.find("+ ROUTED")
+    if position < 0:
+        return body.rstrip(), []
+    lines = re.split(r"\n\s*(?:\+ ROUTED|NEW) ", "\n" + body[position + len("+ ROUTED "):].strip())
+    return body[:position].rstrip(), [" ".join(line.split()) for line in lines if line.strip()]
+
+
 def main():
     parser = argparse.ArgumentParser()
-    parser.add_argument("rewired")
+    parser.add_argument("pruned")
     parser.add_argument("routed")
-    parser.add_argument("nets")
+    parser.add_argument("routes")
     parser.add_argument("output")
     args = parser.parse_args()
 
-    rewired = open(args.rewired).read()
+    pruned = open(args.pruned).read()
     routed = open(args.routed).read()
-    names = [line.strip() for line in open(args.nets) if line.strip()]
-    old = net_entries(rewired)
+    names = [line.split()[0] for line in open(args.routes) if line.strip()]
+    old = net_entries(pruned)
     new = net_entries(routed)
 
     missing = [name for name in names if name not in old or name not in new]
     if missing:
-        sys.exit(f"splice: {len(missing)} changed nets are not in both layouts, such as {missing[:3]}")
-    unrouted = [name for name in names if "ROUTED" not in routed[slice(*new[name])]
-                and routed[slice(*new[name])].count("(") >= 2]
+        sys.exit(f"splice: {len(missing)} routed nets are not in both layouts, such as {missing[:3]}")
+    unrouted = [name for name in names if not routing(routed[slice(*new[name])])[1]]
     if unrouted:
-        sys.exit(f"splice: {len(unrouted)} changed nets have no route, such as {unrouted[:3]}")
+        sys.exit(f"splice: {len(unrouted)} nets have no route, such as {unrouted[:3]}")
 
+    # the new routes go after the kept wires of each net
     pieces = []
     position = 0
     for name in sorted(names, key=lambda item: old[item][0]):
         begin, end = old[name]
-        pieces.append(rewired[position:begin])
-        pieces.append(routed[slice(*new[name])])
+        header, kept = routing(pruned[begin:end])
+        statements = kept + routing(routed[slice(*new[name])])[1]
+        pieces.append(pruned[position:begin])
+        pieces.append(header + "\n      + ROUTED " + "\n      NEW ".join(statements) + " ;")
         position = end
-    pieces.append(rewired[position:])
+    pieces.append(pruned[position:])
     with open(args.output, "w") as stream:
         stream.write("".join(pieces))
     print(f"splice: routes of {len(names)} nets copied into {args.output}")
