@@ -13,20 +13,24 @@ $(REVC_DIR)/synth/tmu.v: $(REVC_DIR)/sources.done tools/synth.tcl $(FUNC_SDC)
 	$(call run_logged,SYNTH_DIR=$(@D) RTL_FILES="$(REVC_RTL)" FUNC_SDC=$(FUNC_SDC) gatesyn tools/synth.tcl,$(@D)/synth.log)
 	cat $(@D)/summary.txt
 
-# the change in three sessions: rewiring of the spares, the routes of the changed nets in a scratch layout where
-# every other net nearby is fixed, and the spliced layout's checks, netlist and parasitics
+# the change in three sessions: rewiring of the spares, the routes of the new nets and branches in a scratch layout
+# where every other net is fixed, and the spliced layout's checks, netlist and parasitics; between them the changed
+# nets' old wires are cut back at their lost pins on the cut layers alone
+REVC_CUT_LAYERS := M1,M2,M3,M4
 revc-eco: $(REVC_FLOW)/6_final.def
 $(REVC_FLOW)/eco_rewired.def: $(ECO2_DIR)/6_final.def $(REVC_COMMON)
 	mkdir -p $(@D)
 	$(call layout_logged,$(REVC_ENV) ECO_PHASE=rewire FLOW_INPUT=$(ECO2_DIR)/6_final.def ECO_SPEF=$(ECO2_DIR)/6_final.spef \
 	  $(PINNED) laypnr -threads $(THREADS) -exit flow/eco_metal.tcl,$(REVC_FLOW)/eco_rewire.log)
 	grep '^eco' $(REVC_FLOW)/eco_rewire.log
-$(REVC_FLOW)/eco_routed.def: $(REVC_FLOW)/eco_rewired.def
-	$(call layout_logged,$(REVC_ENV) ECO_PHASE=route FLOW_INPUT=$< \
+$(REVC_FLOW)/eco_pruned.def: $(REVC_FLOW)/eco_rewired.def flow/prune_nets.py
+	python3 flow/prune_nets.py $< $(REVC_FLOW)/eco_pins.txt $(REVC_CUT_LAYERS) $@ $(REVC_FLOW)/eco_routes.txt
+$(REVC_FLOW)/eco_routed.def: $(REVC_FLOW)/eco_pruned.def
+	$(call layout_logged,$(REVC_ENV) ECO_PHASE=route FLOW_INPUT=$< ECO_ROUTES=$(REVC_FLOW)/eco_routes.txt \
 	  $(PINNED) laypnr -threads $(THREADS) -exit flow/eco_metal.tcl,$(REVC_FLOW)/eco_route.log)
 	grep '^eco_route' $(REVC_FLOW)/eco_route.log
 $(REVC_FLOW)/eco_spliced.def: $(REVC_FLOW)/eco_routed.def flow/splice_nets.py
-	python3 flow/splice_nets.py $(REVC_FLOW)/eco_rewired.def $< $(REVC_FLOW)/eco_nets.txt $@
+	python3 flow/splice_nets.py $(REVC_FLOW)/eco_pruned.def $< $(REVC_FLOW)/eco_routes.txt $@
 $(REVC_FLOW)/6_final.def: $(REVC_FLOW)/eco_spliced.def
 	$(call layout_logged,$(REVC_ENV) ECO_PHASE=finish FLOW_INPUT=$< ECO_START=$(ECO2_DIR)/6_final.def \
 	  $(PINNED) laypnr -threads $(THREADS) -exit flow/eco_metal.tcl,$(REVC_FLOW)/eco.log)
