@@ -16,6 +16,18 @@ write in the first cycle after a reset, and a 4-slot eager header sent
 without credits after a clearing write with 8 withheld, rejected when
 taken one edge after the write takes effect and accepted one edge later.
 
+The same run holds a clearing write with 8 credits withheld while host
+mode drains and flushes, and after a refused resume, behind a
+reserved-kind header. Both issue when the hold ends, so the clearing
+return must keep the distance from the header's error completion that
+the same pair gives on an idle block, and the 8 credits must come back
+once. It then sends two clearing writes an odd number of edges apart
+while a wildcard receive sweeps the unexpected messages, and exactly one
+of them must take effect one edge late. Run test=random sets the bit
+first and turns it over at random times, most often near a full ring
+or with credits withheld, and its returns are judged in the window
+above.
+
 --- a/tb/tmu_model.sv
 +++ b/tb/tmu_model.sv
 @@ -6,6 +6,10 @@
@@ -137,10 +149,18 @@ taken one edge after the write takes effect and accepted one edge later.
    longint taken_edge[$];
    int taken_slots[$];
    int taken_settled;
-@@ -228,6 +231,21 @@
+@@ -227,6 +230,29 @@
+   int fallbacks;
    int reserve_releases;
    int withheld_most;
- 
++  int used_most;
++  int credit_writes;
++  int credit_writes_above;
++  int clearing_returns;
++  int advances_above;
++  int held_distance[2];
++  int sweep_delay[2];
++
 +  // credit_reserve: as the parser writes it, as it acts on the returns, and the CONTROL writes not yet known to act
 +  bit control_credit;
 +  bit first_access_credit;
@@ -155,11 +175,19 @@ taken one edge after the write takes effect and accepted one edge later.
 +  longint release_cycle;
 +  int release_count;
 +  longint delivery_release_cycle;
-+
++  longint error_completed_at;
+ 
    // payload path model and the port values it steps on, one cycle late
    payload_path path;
-   writer_entry path_header;
-@@ -537,7 +555,21 @@
+@@ -327,6 +353,7 @@
+   int control_age_limit;
+   bit host_keep_returns;
+   int host_think_cycles;
++  int host_notice_cycles;
+   bit verbose;
+   int low_streak;
+   int receives_kept;
+@@ -537,7 +564,21 @@
      writer_entry entry;
      int kind;
      int length;
@@ -181,7 +209,7 @@ taken one edge after the write takes effect and accepted one edge later.
      kind = int'(item.beat[1:0]);
      length = int'(item.beat[109:80]);
      h.context_id = item.beat[23:8];
-@@ -558,6 +590,13 @@
+@@ -558,6 +599,13 @@
      end else if (kind == 2) begin
        h.kind = (item.beat[15:8] == 8'd0) ? HEADER_CONFIG : HEADER_ERROR;
        h.error = (item.beat[15:8] == 8'd0) ? 0 : 5;
@@ -195,7 +223,7 @@ taken one edge after the write takes effect and accepted one edge later.
      end else if (kind == 0 && length > MAX_EAGER_BYTES) begin
        h.kind = HEADER_ERROR;
        h.error = 2;
-@@ -621,6 +660,7 @@
+@@ -621,6 +669,7 @@
      headers_accepted++;
      port_slots.push_back(h.kind == HEADER_MESSAGE ? slots : 0);
      port_transfer.push_back(cycle);
@@ -203,7 +231,28 @@ taken one edge after the write takes effect and accepted one edge later.
      activity++;
      if (item.fence) header_fence_index = board.log.headers.size() - 1;
      if (kind == 0 && !item.with_payload)
-@@ -839,9 +879,13 @@
+@@ -715,7 +764,7 @@
+     c.kind = COMMAND_ITEM_RESUME;
+     c.beat = command_beat(1, 0, 0, 16'd0, 24'd0, 32'd0, 32'd0);
+     c.gap = 0;
+-    c.not_before = 0;
++    c.not_before = cycle + host_notice_cycles;
+     c.fence = 0;
+     resume_queue.push_back(c);
+   endfunction
+@@ -735,7 +784,10 @@
+       receive_status[handle] = status;
+       receive_age[handle] = int'(c[159:144]);
+     end
+-    if (status == STATUS_ERROR) error_seen[c[183:176] & 8'h7]++;
++    if (status == STATUS_ERROR) begin
++      error_seen[c[183:176] & 8'h7]++;
++      error_completed_at = cycle;
++    end
+     case (status)
+       STATUS_MATCH: begin
+         if (!outstanding.exists(handle)) fail($sformatf("match for handle %0h, which is not posted", handle));
+@@ -839,9 +891,13 @@
    // a header leaves the port at the edge before a cycle with hdr_ready high, and takes its slots there
    function automatic void port_step();
      if (port_slots.size() != 0 && port_transfer[0] <= cycle - 2 && hdr_ready === 1'b1) begin
@@ -217,7 +266,7 @@ taken one edge after the write takes effect and accepted one edge later.
      end
      while (taken_edge.size() != 0 && taken_edge[0] <= cycle - 2) begin
        taken_settled += taken_slots.pop_front();
-@@ -859,17 +903,118 @@
+@@ -859,17 +915,118 @@
      return ring[0].message < 0;
    endfunction
  
@@ -338,7 +387,7 @@ taken one edge after the write takes effect and accepted one edge later.
      if (front_reset()) begin
        if (crd_valid === 1'b1) begin
          credit_returns++;
-@@ -892,21 +1037,36 @@
+@@ -892,24 +1049,42 @@
      passed_total += passed;
      in_use = taken_settled - passed_total;
      total = withheld + passed;
@@ -383,11 +432,17 @@ taken one edge after the write takes effect and accepted one edge later.
 +        reserve_releases++;
 +        release_cycle = cycle;
 +        release_count = count;
++        if (in_use > RESERVE_THRESHOLD) clearing_returns++;
 +      end
      end
      withheld = keep;
      if (withheld > withheld_most) withheld_most = withheld;
-@@ -919,6 +1079,7 @@
++    if (in_use > used_most) used_most = in_use;
++    if (passed != 0 && in_use > RESERVE_THRESHOLD) advances_above++;
+     if (count == SLOTS && ring_used != 0) fail("return of 256 with the ring not empty");
+     if (credits > SLOTS) fail($sformatf("parser holds %0d credits", credits));
+   endfunction
+@@ -919,6 +1094,7 @@
        if (ring[i].message == message) begin
          ring[i].released = 1;
          ring[i].released_at = cycle;
@@ -395,7 +450,7 @@ taken one edge after the write takes effect and accepted one edge later.
          return;
        end
      fail($sformatf("delivery of message %0d, which holds no slots", message));
-@@ -939,8 +1100,14 @@
+@@ -939,8 +1115,14 @@
      ring.push_back(r);
      ring_used = SLOTS;
      withheld = 0;
@@ -410,7 +465,7 @@ taken one edge after the write takes effect and accepted one edge later.
      taken_edge.delete();
      taken_slots.delete();
      taken_settled = 0;
-@@ -1338,6 +1505,7 @@
+@@ -1338,6 +1520,7 @@
      reset_low = 1;
      reset_fall_cycle = cycle;
      control_reserve = 0;
@@ -418,7 +473,7 @@ taken one edge after the write takes effect and accepted one edge later.
      path.lose();
      restart_epoch();
  
-@@ -1385,6 +1553,7 @@
+@@ -1385,6 +1568,7 @@
      if (first_access_config) begin
        control_age_limit = 14;
        control_reserve = first_access_reserve;
@@ -426,7 +481,7 @@ taken one edge after the write takes effect and accepted one edge later.
        item = config_item(8'd0, control_value(0));
        header_busy = 1;
        header_item = item;
-@@ -1478,6 +1647,7 @@
+@@ -1478,6 +1662,7 @@
    task automatic drain(string where, int limit = DRAIN_LIMIT);
      longint start;
      string reason;
@@ -434,7 +489,7 @@ taken one edge after the write takes effect and accepted one edge later.
      start = cycle;
      while (!drained(reason)) begin
        @(negedge clk);
-@@ -1489,6 +1659,11 @@
+@@ -1489,6 +1674,11 @@
      end
      if (cycle - start > longest_drain) longest_drain = cycle - start;
      if (board.states.size() > most_states) most_states = board.states.size();
@@ -446,7 +501,7 @@ taken one edge after the write takes effect and accepted one edge later.
    endtask
  
    // pacing only, until the ports have been idle for a few cycles
-@@ -1528,7 +1703,7 @@
+@@ -1528,7 +1718,7 @@
    endfunction
  
    function automatic bit [31:0] control_value(bit host_request);
@@ -455,7 +510,18 @@ taken one edge after the write takes effect and accepted one edge later.
    endfunction
  
    function automatic void write_age_limit(int value);
-@@ -2460,6 +2635,7 @@
+@@ -1574,6 +1764,10 @@
+              longest_drain, fences_seen);
+     $display("RESERVE most withheld %0d, returns that ended the reserve %0d, eager messages sent as rendezvous %0d", withheld_most,
+              reserve_releases, fallbacks);
++    $display("CREDIT most slots in use %0d, credit_reserve writes %0d, %0d of them above 240 slots in use, %0d advances and %0d clearing returns above 240",
++             used_most, credit_writes, credit_writes_above, advances_above, clearing_returns);
++    $display("CREDIT held clearing writes %0d and %0d edges from the error completion ahead, behind a sweep %0d and %0d edges late",
++             held_distance[0], held_distance[1], sweep_delay[0], sweep_delay[1]);
+     $display("RESERVED sweeps with the bit written: %0d matched, %0d returned", sweep_matched, sweep_returned);
+   endfunction
+ 
+@@ -2460,6 +2654,7 @@
    endtask
  
    task automatic test_reserve();
@@ -463,7 +529,7 @@ taken one edge after the write takes effect and accepted one edge later.
      test_host_ring();
      reserve_threshold(16'h0F00);
      reserve_burst(16'h0F10);
-@@ -2468,6 +2644,264 @@
+@@ -2468,6 +2663,434 @@
      reserve_reset(16'h0F40);
    endtask
  
@@ -715,6 +781,173 @@ taken one edge after the write takes effect and accepted one edge later.
 +    drain("traffic after a header without credits");
 +  endtask
 +
++  // the error completion of a reserved-kind header, and the clearing return of the write behind it, which must carry
++  // the given withheld credits alone; the distance between the two edges
++  task automatic clear_behind_error(int errors, int releases, int held, output int distance);
++    longint start;
++    start = cycle;
++    while (error_seen[3] == errors || withheld != 0) begin
++      @(negedge clk);
++      if (cycle - start > 2000)
++        fail($sformatf("a clearing write behind a reserved-kind header: %0d error completions, %0d credits still withheld",
++                       error_seen[3] - errors, withheld));
++    end
++    check_scenario++;
++    if (error_seen[3] != errors + 1 || reserve_releases != releases + 1 || release_count != held)
++      fail($sformatf("a clearing write behind a reserved-kind header: return of %0d at %0d, expected %0d", release_count,
++                     release_cycle, held));
++    distance = int'(release_cycle - error_completed_at);
++  endtask
++
++  // a clearing write held while host mode drains and flushes, or after a refused resume, with a reserved-kind header
++  // just ahead of it; both issue when the hold ends, two edges apart, so the clearing return must keep the distance from
++  // the header's error completion that the same pair gives on an idle block, where the write takes effect one edge after
++  // it issues
++  // eight one-slot messages and the unmatched one behind them head the ring, so that the blocker's spill, left
++  // undelivered, keeps every advance away from the clearing return
++  task automatic credit_held_write(bit [15:0] context_id, bit after_refusal);
++    int reference;
++    int distance;
++    int errors;
++    int refusals_before;
++    int releases_before;
++    int returns_before;
++    reserve_start(after_refusal ? "a clearing write held after a refused resume" : "a clearing write held in host mode");
++    set_stalls(0, 0, 0, 100, 100);
++    write_credit(1);
++    for (int b = 10; b < 71; b++) reserve_receive(context_id, b);
++    drain("receives for the messages behind the blocker");
++    for (int i = 0; i < 10; i++) send(slot_item(context_id, i, 1));
++    for (int b = 10; b < 70; b++) send(slot_item(context_id, b, 4));
++    send(slot_item(context_id, 70, 2));
++    wait_reserve(252, 0, "252 slots in use behind unmatched heads");
++
++    // the pair on an idle block, with one credit withheld
++    reserve_receive(context_id, 0);
++    wait_reserve(251, 1, "one withheld ahead of the idle pair");
++    errors = error_seen[3];
++    releases_before = reserve_releases;
++    send(raw_item(header_beat(3, 0, context_id + 1, 24'd0, 32'd0, 0, '0)));
++    write_credit(0);
++    clear_behind_error(errors, releases_before, 1, reference);
++
++    write_credit(1);
++    wait_count(COUNT_HEADERS, headers_accepted + 1, "setting write");
++    wait_cycles(8);
++    for (int i = 1; i < 9; i++) begin
++      reserve_receive(context_id, i);
++      wait_reserve(251 - i, i, "withheld one slot at a time");
++    end
++    while (delivery_queue.size() != 0 || completion_pending) @(negedge clk);
++
++    // the pair held
++    delivery_hold = 1;
++    releases_before = reserve_releases;
++    returns_before = credit_returns;
++    errors = error_seen[3];
++    if (after_refusal) begin
++      refusals_before = refusals;
++      host_think_cycles = 40;
++      send(config_item(8'd0, control_value(1)));
++      wait_count(COUNT_REFUSALS, refusals_before + 1, "refusal ahead of a held write");
++    end else begin
++      host_notice_cycles = 40;
++      send(config_item(8'd0, control_value(1)));
++    end
++    send(raw_item(header_beat(3, 0, context_id + 1, 24'd0, 32'd0, 0, '0)));
++    write_credit(0);
++    clear_behind_error(errors, releases_before, RESERVE_CREDITS, distance);
++    check_scenario++;
++    if (distance != reference || credit_returns != returns_before + 1)
++      fail($sformatf("held clearing write: return of %0d at %0d, %0d edges from the error completion ahead of it, %0d on an idle block",
++                     release_count, release_cycle, distance, reference));
++    held_distance[after_refusal] = distance;
++
++    host_notice_cycles = 0;
++    host_think_cycles = 0;
++    delivery_hold = 0;
++    drain("traffic after a held clearing write");
++    check_scenario++;
++    if (reserve_releases != releases_before + 1 || credits != SLOTS) fail("withheld credits came back more than once");
++  endtask
++
++  // 8 credits withheld at 248 slots in use while a wildcard receive sweeps the unexpected messages, and two clearing
++  // writes transferred an odd number of edges apart; the sweep issues a step every other edge, so exactly one of the two
++  // writes meets a step at the edge after its transfer, and its clearing return comes one edge late
++  task automatic credit_sweep_write(bit [15:0] context_id);
++    int next_bin;
++    int delay[2];
++    longint transferred[2];
++    longint returned[2];
++    int count[2];
++    longint start;
++    longint swept;
++    bit [31:0] handle;
++    bit [15:0] sweep_context;
++    reserve_start("clearing writes behind sweep steps");
++    set_stalls(0, 0, 0, 100, 100);
++    write_credit(1);
++    sweep_context = context_id + 1;
++    for (int i = 0; i < 12; i++) reserve_receive(context_id, i);
++    drain("receives for the head messages");
++
++    // the wildcard's only match sits in a late bin, so the sweep steps through every stored bin first
++    delivery_hold = 1;
++    for (int i = 0; i < 12; i++) send(slot_item(context_id, i, 1));
++    send(slot_item(sweep_context, 250, 1));
++    next_bin = 12;
++    for (int left = 243; left > 0; left -= 4) send(slot_item(context_id, next_bin++, (left < 4) ? left : 4));
++    wait_reserve(256, 0, "a full ring for a sweep");
++    for (int i = 0; i < 8; i++) begin
++      deliver_one();
++      wait_reserve(255 - i, i + 1, "withheld one slot at a time");
++    end
++
++    handle = post(sweep_context, 24'd1, 32'd0, 0, 1);
++    wait_count(COUNT_COMMANDS, commands_accepted + 1, "wildcard receive");
++    wait_cycles(6);
++    for (int k = 0; k < 2; k++) begin
++      if (k == 1) begin
++        write_credit(1);
++        wait_count(COUNT_HEADERS, headers_accepted + 1, "setting write behind the sweep");
++        wait_cycles(8);
++        deliver_one();
++        wait_reserve(247, 1, "one withheld behind the sweep");
++
++        // a header sent at edge c is transferred at c + 2
++        if ((cycle - transferred[0]) % 2 == 0) @(negedge clk);
++      end
++      write_credit(0);
++      wait_count(COUNT_HEADERS, headers_accepted + 1, "clearing write behind the sweep");
++      transferred[k] = control_write_cycle;
++      start = cycle;
++      while (withheld != 0) begin
++        @(negedge clk);
++        if (cycle - start > 100) fail("no clearing return behind the sweep");
++      end
++      returned[k] = release_cycle;
++      count[k] = release_count;
++      delay[k] = int'(returned[k] - transferred[k]) - CONTROL_RETURN_EDGES;
++    end
++    while (!receive_status.exists(handle)) @(negedge clk);
++    swept = cycle;
++
++    check_scenario++;
++    if ((transferred[1] - transferred[0]) % 2 != 1)
++      fail($sformatf("clearing writes behind the sweep transferred at %0d and %0d, planned an odd distance", transferred[0],
++                     transferred[1]));
++    if (swept <= returned[1]) fail($sformatf("the sweep ended at %0d, before the second clearing return at %0d", swept, returned[1]));
++    if (count[0] != RESERVE_CREDITS || count[1] != 1 || delay[0] < 0 || delay[0] > 1 || delay[1] < 0 || delay[1] > 1 ||
++        delay[0] + delay[1] != 1)
++      fail($sformatf("clearing writes behind the sweep at %0d and %0d: returns of %0d at %0d and %0d at %0d, expected %0d and 1, one of them an edge late",
++                     transferred[0], transferred[1], count[0], returned[0], count[1], returned[1], RESERVE_CREDITS));
++
++    sweep_delay = delay;
++    delivery_hold = 0;
++    for (int b = 12; b < next_bin; b++) reserve_receive(context_id, b);
++    drain("traffic after clearing writes behind a sweep");
++  endtask
++
 +  task automatic test_credit_reserve();
 +    credit_off(16'h0E00);
 +    test_reserve();
@@ -723,12 +956,15 @@ taken one edge after the write takes effect and accepted one edge later.
 +    credit_reset(16'h0E30);
 +    credit_clear_header(16'h0E40, 0);
 +    credit_clear_header(16'h0E50, 1);
++    credit_held_write(16'h0E60, 0);
++    credit_held_write(16'h0E70, 1);
++    credit_sweep_write(16'h0E80);
 +  endtask
 +
    // reserved contexts
  
    function automatic void write_reserve(bit value);
-@@ -2731,7 +3165,7 @@
+@@ -2731,7 +3354,7 @@
    function automatic void loose_end();
      host_keep_returns = 0;
      loose = 0;
@@ -737,7 +973,47 @@ taken one edge after the write takes effect and accepted one edge later.
      proven_headers = board.log.headers.size();
      proven_commands = board.log.commands.size();
    endfunction
-@@ -3170,6 +3604,14 @@
+@@ -3094,8 +3717,23 @@
+     drain("zero-length messages");
+   endtask
+ 
++  // a write that turns credit_reserve over, at the front of the header stream; near a full ring it comes often, so that
++  // writes meet withheld credits and returns above 240 slots in use
++  function automatic void random_credit_write();
++    int permille;
++    permille = 1;
++    if (ring_used > RESERVE_THRESHOLD - 8) permille = 8;
++    if (withheld != 0 && control_credit) permille = 40;
++    if (rng.range(0, 999) >= permille) return;
++    control_credit = !control_credit;
++    parser_queue.push_front(config_item(8'd0, control_value(0)));
++    credit_writes++;
++    if (ring_used > RESERVE_THRESHOLD) credit_writes_above++;
++  endfunction
++
+   task automatic test_random();
+     set_stalls(15, 15, 15, 80, 80);
++    write_credit(1);
+     for (int round = 0; round < 6; round++) begin
+       random_traffic(250, 16'h0E00 + 16'(round * 16), 12, 25);
+       if (rng.chance(40)) begin
+@@ -3111,7 +3749,14 @@
+         1: set_stalls(30, 5, 5, 40, 60);
+         default: set_stalls(5, 30, 30, 95, 20);
+       endcase
+-      while (parser_queue.size() + command_queue.size() > 200) @(negedge clk);
++      while (parser_queue.size() + command_queue.size() > 200) begin
++        @(negedge clk);
++        random_credit_write();
++      end
++    end
++    while (parser_queue.size() + command_queue.size() != 0) begin
++      @(negedge clk);
++      random_credit_write();
+     end
+     drain("random traffic");
+     write_age_limit(14);
+@@ -3170,7 +3815,22 @@
      loose = 0;
      first_access_config = 0;
      control_reserve = 0;
@@ -750,9 +1026,26 @@ taken one edge after the write takes effect and accepted one edge later.
 +    header_taken_at = -1;
 +    delivery_release_cycle = -1;
      withheld_most = 0;
++    used_most = 0;
++    credit_writes = 0;
++    credit_writes_above = 0;
++    clearing_returns = 0;
++    advances_above = 0;
++    held_distance = '{-1, -1};
++    sweep_delay = '{-1, -1};
      most_states = 0;
      match_window = 0;
-@@ -3275,6 +3717,7 @@
+     match_window_cycles = 0;
+@@ -3201,6 +3861,8 @@
+     steady_cycles = 0;
+     host_keep_returns = 0;
+     host_think_cycles = 0;
++    host_notice_cycles = 0;
++    error_completed_at = -1;
+     delivery_beat = 0;
+     receives_kept = 0;
+     low_streak = 0;
+@@ -3275,6 +3937,7 @@
        "host_list": test_host_list();
        "host_ring": test_host_ring();
        "reserve": test_reserve();
