@@ -391,8 +391,8 @@ revision C testbench.
      - Headers wait while host mode drains and flushes and after a
        refused resume, and a write held there takes effect one edge after
        it issues, as in every mode.
-     - credit check, which accepts either value from ``t + 5`` to the
-       completion of a later header; no run checks the edge in host mode
+     - ``test=credit_reserve`` (a clearing write held while host mode
+       drains and flushes, and after a refused resume), run revc-bench-03
    * - 5
      - A CONTROL write is transferred at ``t`` while a wildcard receive
        sweeps. A sweep step issues at ``t + 1``, the write at ``t + 3``,
@@ -403,8 +403,8 @@ revision C testbench.
        issued at ``t + 1`` as well, and a sweep step is named as one that
        delays the write by one edge. The bound of at least three edges
        holds.
-     - credit check, which takes ``t + 5`` as the earliest edge only; no
-       run writes the bit during a sweep
+     - ``test=credit_reserve`` (two clearing writes during a sweep, one
+       of them an edge late), run revc-bench-03
    * - 6
      - The parser turns the reserve off with CONTROL value 0x0. age_limit
        then acts as 4, so host mode starts at age 16, and
