@@ -51,4 +51,4 @@ signoff-10,2026-12-22,0d80abb,signoff-record,120.9,0.0,7.4,0,-,11130
 signoff-11,2026-12-22,65c47c6,signoff,126.7,0.0,7.3,0,0,11114
 signoff-11-revb,2026-12-22,65c47c6,signoff,120.9,0.0,7.4,0,0,11130
 signoff-11-revc,2026-12-22,65c47c6,signoff,120.8,0.0,7.4,0,0,11130
-revc-bench-03,2026-12-22,8adb929,bench,-,-,-,-,-,-
+revc-bench-03,2026-12-22,ae8ed78,bench,-,-,-,-,-,-

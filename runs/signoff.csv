@@ -42,11 +42,11 @@ tmu-revc,core_area_um2,58067.5
 tmu-revc,die_area_um2,59158.6
 tmu-revc,excepted_endpoints,68
 tmu-revc,exceptions,10
-tmu-revc,hold_slack_ns,0.007372
+tmu-revc,hold_slack_ns,0.00736
 tmu-revc,max_delays_ns,1.566
 tmu-revc,period_ns,1.06667
 tmu-revc,power_mw,110.022
-tmu-revc,setup_slack_ns,0.120846
+tmu-revc,setup_slack_ns,0.120845
 tmu-revc,synth_cells,54783
 tmu-revc,timed_endpoints,70612
-tmu-revc,wire_length_um,798199
+tmu-revc,wire_length_um,798241
