@@ -300,9 +300,10 @@ the order of the group's two rows, the flop being ``spare_NN_0``.
 A metal-only change rewires spare cells and adds, removes, moves and
 resizes no cell, so the base layers, the fill and the clock tree stay
 (``make revc-eco`` is the example). A spare flop keeps its clock and its
-place on its scan chain and takes a new data input. The masks that change
-are those of the metal and via layers on which the changed nets ran or
-now run. Revision C uses 12 cells of three groups and changes M1 to M7
-and V1 to V6. For the chip the views of the block change in timing and
+place on its scan chain and takes a new data input. The changed nets keep
+their old wires, so the masks that change are those of the layers on
+which these wires are cut back from the pins that they lost or new wires
+are added. Revision C uses 12 cells of three groups and changes M1 to M4
+and V1 to V3. For the chip the views of the block change in timing and
 netlist only: outline, pins, obstructions and the grid stay as they are.
 

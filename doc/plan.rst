@@ -794,17 +794,31 @@ Metal-only changes
 
 A change takes spare cells into use by moving their inputs off the tie
 cell and connecting their outputs, and adds, removes, moves and resizes
-no cell. Fill stays as it is. The changed nets are routed on M2 and M3
-alone, in a scratch copy of the layout in which every other net is held
-as fixed shapes, and their routes are then copied into the layout, so the
-router cannot move a neighbour.
+no cell. Fill stays as it is. Every changed net keeps its old wires, and
+only what the change needs is cut or routed, so that as few masks as
+possible change.
 
-A net that gains or loses a pin gives up its old wires and is routed
-again whole. For revision C those old wires ran on M1 to M7, so the
-masks that change are M1 to M7 and V1 to V6, and M8, M9 and V7 to V9 stay
-as they were. Keeping the old wires and cutting them at the moved
-pins would touch M1 to M3 alone, but the router cannot add a branch to a
-wire that it keeps, and that was not done.
+Where a net lost a pin, its wires are cut back from that pin, one leaf at
+a time, until they reach a kept pin, a branch point or a via to a layer
+that is not cut. Such a via keeps the wire that lands on it, because the
+extraction refuses metal that reaches no pin. The cut is refused if a
+kept shape lies within the 18 nm spacing of a lost pin, which belongs to
+another net after the change. New nets are routed whole, and a net that
+gains pins gets a branch from its gained pins to the kept pin nearest
+them, because the router cannot add a branch to a wire that it keeps.
+Both are routed on M2 and M3 alone, in a scratch copy of the layout in
+which every other net is held as fixed shapes and the kept wires of a
+branched net as those of a stand-in net, so that the new routes keep
+their spacing to them. The routes are then copied into the layout beside
+the kept wires, so the router cannot move a neighbour.
+
+For revision C, cutting on M1 to M3 alone was refused. The old wire of
+context bit 10 ran on M2 to within 9 nm of a D pin that it lost, and the
+piece between held the net's M4 wire to the flops that it no longer
+drives, so M4 is cut as well. The masks that change are M1 to M4 and V1
+to V3, and M5 to M9 and V4 to V9 stay as they were (run revc-eco-02). The
+cut leaves 48 dead ends on three nets, old wires on M4 to M7 that lead to
+no pin. They are in the extracted parasitics, and therefore in the timing.
 
 List size
 ---------
