@@ -52,3 +52,6 @@ signoff-11,2026-12-22,65c47c6,signoff,126.7,0.0,7.3,0,0,11114
 signoff-11-revb,2026-12-22,65c47c6,signoff,120.9,0.0,7.4,0,0,11130
 signoff-11-revc,2026-12-22,65c47c6,signoff,120.8,0.0,7.4,0,0,11130
 revc-bench-03,2026-12-22,ae8ed78,bench,-,-,-,-,-,-
+revc-eco-02,2026-12-22,62df4e4,eco,106.7,0.0,8.0,0,0,-
+signoff-12,2026-12-22,62df4e4,signoff-record,120.8,0.0,7.4,0,0,11130
+signoff-13,2026-12-22,62df4e4,signoff,120.8,0.0,7.4,0,0,11130
