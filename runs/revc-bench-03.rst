@@ -168,8 +168,8 @@ unchanged patches.
      - 99.83% (1,172 of 1,174)
      - 99.83% (1,172 of 1,174)
    * - coverage, branches
-     - 99.35% (455 of 458)
-     - 99.35% (455 of 458)
+     - 99.34% (455 of 458)
+     - 99.34% (455 of 458)
    * - mutants, all
      - 27 of 30, one proved equivalent
      - 27 of 30, one proved equivalent

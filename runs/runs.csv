@@ -55,3 +55,4 @@ revc-bench-03,2026-12-22,ae8ed78,bench,-,-,-,-,-,-
 revc-eco-02,2026-12-22,62df4e4,eco,106.7,0.0,8.0,0,0,-
 signoff-12,2026-12-22,62df4e4,signoff-record,120.8,0.0,7.4,0,0,11130
 signoff-13,2026-12-22,62df4e4,signoff,120.8,0.0,7.4,0,0,11130
+signoff-14,2026-12-22,69fd84f,signoff,120.8,0.0,7.4,0,0,11130
