@@ -1,7 +1,7 @@
 # Tiber-TMU, one flat block: the specification's limits
 kind = "block"
 kit = "asap7"
-cells = 100000                 # ceiling, twice the planned 50,000 logic cells
+cells = 50000                  # planned logic cells, "about 50,000"
 
 [limits]
 ir_drop_pct = 3                # static drop on each rail
