@@ -428,7 +428,7 @@ foreach net $full_nets {
   }
 }
 set store_registers {decision_insert_list decision_late_spill decision_late decision_completion_valid
-  decision_count_host decision_store_prq decision_store_umq mode}
+  decision_count_host decision_step_prq decision_step_umq mode}
 set sinks [cone_sinks $free_any]
 foreach sink $sinks {
   if {![regexp {^u_match_engine\.(\w+)} $sink -> register] || $register ni $store_registers} {

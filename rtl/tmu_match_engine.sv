@@ -126,8 +126,8 @@ module tmu_match_engine #(parameter int LIST_ENTRIES = 8) (
   logic         decision_insert_any_tag;
   logic [15:0]  decision_insert_stamp;
   logic [39:0]  decision_insert_payload;
-  logic         decision_store_prq;
-  logic         decision_store_umq;
+  logic         decision_step_prq;
+  logic         decision_step_umq;
   logic         decision_late;
   logic         decision_late_spill;
   logic         decision_clear;
@@ -189,8 +189,8 @@ module tmu_match_engine #(parameter int LIST_ENTRIES = 8) (
   logic [15:0]  prq_count_next;
   logic [15:0]  umq_count_next;
 
-  assign prq_count_next = prq_count + {15'd0, decision_store_prq};
-  assign umq_count_next = umq_count + {15'd0, decision_store_umq};
+  assign prq_count_next = prq_count + {15'd0, decision_step_prq};
+  assign umq_count_next = umq_count + {15'd0, decision_step_umq};
 
   // find the next valid way from a pointer, over two cycles
   logic [511:0] finder_vector;
@@ -389,12 +389,12 @@ module tmu_match_engine #(parameter int LIST_ENTRIES = 8) (
   end
 
   always_ff @(posedge clk) begin
-    if (reset || config_write || decision_store_prq) begin
+    if (reset || config_write || decision_step_prq) begin
       prq_scrub_left <= 9'd256;
     end else if (!issue_valid && prq_scrub_read) begin
       prq_scrub_left <= prq_scrub_left - 9'd1;
     end
-    if (reset || config_write || decision_store_umq) begin
+    if (reset || config_write || decision_step_umq) begin
       umq_scrub_left <= 9'd256;
     end else if (!issue_valid && umq_scrub_read) begin
       umq_scrub_left <= umq_scrub_left - 9'd1;
@@ -650,6 +650,12 @@ module tmu_match_engine #(parameter int LIST_ENTRIES = 8) (
   // pending, which the two-cycle slot spacing guarantees
   assert property (@(posedge clk) disable iff (reset !== 1'b0) stage2_valid |-> !decision_valid);
 
+  // an operation that stores, or fails to store, takes its store's next order
+  // stamp, and so does a wildcard receive returned because a header that it
+  // may be owed was spilled: whatever that store held before it is then
+  // flushed with an age of at least 1, while its own record carries age 0
+  logic         stamp_taken;
+
   // a miss stores into the other table, wildcards into the list only
   always_comb begin
     insert_table = stage2.slot == SLOT_HEADER ? TABLE_UMQ : TABLE_PRQ;
@@ -840,6 +846,8 @@ module tmu_match_engine #(parameter int LIST_ENTRIES = 8) (
     late_store = late_store && !store_fail;
   end
 
+  assign stamp_taken = store || (stage2.slot == SLOT_FINAL && late_spilled);
+
   always_ff @(posedge clk) begin
     if (reset) begin
       decision_valid <= 1'b0;
@@ -849,8 +857,8 @@ module tmu_match_engine #(parameter int LIST_ENTRIES = 8) (
       decision_remove_list <= 1'b0;
       decision_insert_way <= 1'b0;
       decision_insert_list <= 1'b0;
-      decision_store_prq <= 1'b0;
-      decision_store_umq <= 1'b0;
+      decision_step_prq <= 1'b0;
+      decision_step_umq <= 1'b0;
       decision_late <= 1'b0;
       decision_late_spill <= 1'b0;
       decision_clear <= 1'b0;
@@ -863,8 +871,8 @@ module tmu_match_engine #(parameter int LIST_ENTRIES = 8) (
       decision_remove_list <= stage2_valid && remove_list;
       decision_insert_way <= stage2_valid && insert_way;
       decision_insert_list <= stage2_valid && insert_list;
-      decision_store_prq <= stage2_valid && (insert_way || insert_list) && insert_table == TABLE_PRQ;
-      decision_store_umq <= stage2_valid && (insert_way || insert_list) && insert_table == TABLE_UMQ;
+      decision_step_prq <= stage2_valid && stamp_taken && insert_table == TABLE_PRQ;
+      decision_step_umq <= stage2_valid && stamp_taken && insert_table == TABLE_UMQ;
       decision_late <= stage2_valid && late_store;
       decision_late_spill <= stage2_valid && late_spill;
       decision_clear <= stage2_valid && resume_accept;
@@ -911,7 +919,7 @@ module tmu_match_engine #(parameter int LIST_ENTRIES = 8) (
   logic         sweep_way;
   logic [15:0]  umq_step;
 
-  assign umq_step = {15'd0, decision_store_umq};
+  assign umq_step = {15'd0, decision_step_umq};
 
   always_comb begin
     sweep_pick[0] = umq_entry_hit[0]
