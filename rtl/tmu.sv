@@ -82,6 +82,7 @@ module tmu #(parameter int LIST_ENTRIES = 8) (
   logic message_ready;
   logic [127:0] descriptor;
   logic descriptor_ready;
+  logic header_held;
 
   tmu_hdr_ingress u_hdr_ingress (
     .clk(clk),
@@ -98,6 +99,7 @@ module tmu #(parameter int LIST_ENTRIES = 8) (
     .header_op(header_op),
     .header_op_valid(header_op_valid),
     .header_op_ready(header_op_ready),
+    .header_held(header_held),
     .message_valid(message_valid),
     .message_discard(message_discard),
     .message_rendezvous(message_rendezvous),
@@ -141,6 +143,7 @@ module tmu #(parameter int LIST_ENTRIES = 8) (
     .header_op(header_op),
     .header_op_valid(header_op_valid),
     .header_op_ready(header_op_ready),
+    .header_held(header_held),
     .command_op(command_op),
     .command_op_valid(command_op_valid),
     .command_op_ready(command_op_ready),

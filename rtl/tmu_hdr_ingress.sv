@@ -16,6 +16,8 @@ module tmu_hdr_ingress (
   output tmu_pkg::header_op_t header_op,
   output logic header_op_valid,
   input  logic header_op_ready,
+  // a header transferred at the port and not yet taken into the operation queue
+  output logic header_held,
 
   output logic message_valid,
   output logic message_discard,
@@ -52,6 +54,8 @@ module tmu_hdr_ingress (
     .out_valid(header_valid),
     .out_ready(header_taken)
   );
+
+  assign header_held = header_valid;
 
   // header fields
   logic [1:0] kind;

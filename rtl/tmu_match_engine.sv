@@ -5,6 +5,7 @@ module tmu_match_engine #(parameter int LIST_ENTRIES = 8) (
   input  tmu_pkg::header_op_t  header_op,
   input  logic                 header_op_valid,
   output logic                 header_op_ready,
+  input  logic                 header_held,
   input  tmu_pkg::command_op_t command_op,
   input  logic                 command_op_valid,
   output logic                 command_op_ready,
@@ -1119,7 +1120,11 @@ module tmu_match_engine #(parameter int LIST_ENTRIES = 8) (
   // ring stall filter
   logic header_busy;
 
-  assign header_busy = header_op_valid
+  // a header is in flight from its transfer at the port, through a wait in
+  // the port register for room in the header queues, until its operation
+  // leaves the pipeline
+  assign header_busy = header_held
+                    || header_op_valid
                     || (issue_valid && issue.slot == SLOT_HEADER)
                     || (stage1_valid && stage1.slot == SLOT_HEADER)
                     || (stage2_valid && stage2.slot == SLOT_HEADER);
