@@ -13,9 +13,6 @@ set_timing_derate -late 1.05 -net_delay
 set_timing_derate -early 0.90 -cell_delay [get_lib_cells */fakeram_256x128]
 set_timing_derate -late 1.10 -cell_delay [get_lib_cells */fakeram_256x128]
 
-# test mode
-# scan_en is high while shifting: every flop loads its scan input and every clock gate is open
-set_case_analysis 1 [get_ports scan_en]
 
 # drivers and loads
 set_driving_cell -lib_cell BUFx2_ASAP7_75t_L -pin Y [all_inputs]
@@ -25,6 +22,10 @@ source /opt/signoff/sdc.tcl
 set outside [at_mean_arrival clk]
 
 # scan ports
+# scan_en is not held here: it is timed to every SE and TE pin with the tester's budget, and the capture paths through
+# D are timed at the test clock with it
+set_input_delay {*}$outside -max 2000 [get_ports scan_en]
+set_input_delay {*}$outside -min 0 [get_ports scan_en]
 set_input_delay {*}$outside -max 2000 [get_ports {scan_in[*]}]
 set_input_delay {*}$outside -min 0 [get_ports {scan_in[*]}]
 set_output_delay {*}$outside -max 2000 [get_ports {scan_out[*]}]

@@ -50,14 +50,14 @@ if {[info exists ::env(CTS_STEP)] && $::env(CTS_STEP) eq "shift"} {
 }
 
 # a buffer at the pin of every port that meets anything but a buffer or an inverter
-# clk is left to the trees, whose root buffers it will feed, and scan_en is held in every mode
+# clk is left to the trees, whose root buffers it will feed
 # a north input that loads one register gets a delay cell, because its minimum delay of 0 ps from the mean arrival,
 # with the derates, leaves the register about 40 ps short of hold at FF; the south inputs run far and keep a buffer
 set port_buffers 0
 set delayed_inputs 0
 foreach bterm [$block getBTerms] {
   set net [$bterm getNet]
-  if {[$bterm getName] in {clk scan_en} || $net eq "NULL" || [$bterm getSigType] in {POWER GROUND}} continue
+  if {[$bterm getName] eq "clk" || $net eq "NULL" || [$bterm getSigType] in {POWER GROUND}} continue
   set loads [lmap iterm [$net getITerms] { [[$iterm getInst] getMaster] getName }]
   if {[llength $loads] && [llength [lsearch -all -inline -not -regexp $loads {^(BUF|INV)}]] == 0} continue
   set port_master [$db findMaster $port_buffer]
