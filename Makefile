@@ -2,7 +2,7 @@ BUILD ?= build
 THREADS ?= 8
 CONFIG := signoff/tmu.toml
 
-.PHONY: all ci model signoff signoff-base signoff-revb signoff-revc own-checks signoff-bench signoff-early hand-off FORCE
+.PHONY: all ci model signoff signoff-base signoff-revb signoff-revc own-checks check-reference-pin signoff-bench signoff-early hand-off FORCE
 
 all: place
 
@@ -67,12 +67,13 @@ SIGNOFF_FLAGS ?=
 REVB_CONFIG := signoff/tmu-revb.toml
 REVB_VARIABLES = REVISION_DIR=$(BUILD)/revb/flow CHECKS_DIR=$(BUILD)/checks-revb CHECKS_DESIGN=designs/tmu-revb.json \
   CHECKS_SYNTH_NETLIST=$(BUILD)/revb/synth/tmu.v HANDOFF_DIR=$(BUILD)/handoff-revb CLOCK_STAGE=eco \
-  CHECK_DEF=$(BUILD)/revb/flow/6_final.def CHECK_PIN_ORDER=$(BUILD)/handoff-revb/tmu_pin_order.txt
+  CHECK_DEF=$(BUILD)/revb/flow/6_final.def CHECK_PIN_ORDER=$(BUILD)/handoff-revb/tmu_pin_order.txt \
+  CHECK_SIGNOFF_DIR=$(BUILD)/signoff/tmu-revb
 REVC_CONFIG := signoff/tmu-revc.toml
 REVC_VARIABLES = REVISION_DIR=$(BUILD)/revc/flow CHECKS_DIR=$(BUILD)/checks-revc CHECKS_DESIGN=designs/tmu-revc.json \
   CHECKS_SYNTH_NETLIST=$(BUILD)/revc/synth/tmu.v HANDOFF_DIR=$(BUILD)/handoff-revc CLOCK_STAGE=eco \
   CHECK_DEF=$(BUILD)/revc/flow/6_final.def CHECK_PIN_ORDER=$(BUILD)/handoff-revc/tmu_pin_order.txt \
-  SPARES_USED=$(BUILD)/revc/flow/eco_spares.txt
+  SPARES_USED=$(BUILD)/revc/flow/eco_spares.txt CHECK_SIGNOFF_DIR=$(BUILD)/signoff/tmu-revc
 
 signoff:
 	$(MAKE) gds revb-gds revc-gds
@@ -91,7 +92,7 @@ signoff:
 signoff-base: gds
 	$(MAKE) feed-points
 	signoff run $(CONFIG) -D build=$(BUILD) $(SIGNOFF_FLAGS) -j $(THREADS); verdict=$$?; \
-	  $(MAKE) own-checks hand-off; own=$$?; \
+	  $(MAKE) hand-off && $(MAKE) own-checks; own=$$?; \
 	  echo "signoff: base command exit $$verdict, own checks and views exit $$own"; test $$verdict -eq 0 -a $$own -eq 0
 
 signoff-revb: gds
@@ -114,4 +115,19 @@ own-checks:
 	  $(MAKE) vt-mix PLACED_DEF=$(REVISION_DIR)/6_final.def || status=1; \
 	  $(MAKE) scan-shift SCAN_NETLIST=$(REVISION_DIR)/6_final.v || status=1; \
 	  $(MAKE) hold-margins || status=1; \
+	  $(MAKE) check-reference-pin || status=1; \
 	  exit $$status
+
+# the reference pin of each hand-off constraint file is the one that the sign-off command timed its mode and corner
+# with, and the check fails on a file that names another register
+HANDOFF_DIR ?= $(BUILD)/handoff
+CHECK_SIGNOFF_DIR ?= $(BUILD)/signoff/tmu
+REFERENCE_PAIRS = $(foreach mode,func shift,--pair $(HANDOFF_DIR)/tmu_$(mode)_slow.sdc $(CHECK_SIGNOFF_DIR)/timing/$(mode)/SS/effective.sdc \
+  --pair $(HANDOFF_DIR)/tmu_$(mode)_fast.sdc $(CHECK_SIGNOFF_DIR)/timing/$(mode)/FF/effective.sdc)
+check-reference-pin:
+	python3 scripts/check_reference_pin.py $(REFERENCE_PAIRS)
+	@python3 scripts/check_reference_pin.py --pair tests/cases/reference_pin_bad.sdc \
+	  $(CHECK_SIGNOFF_DIR)/timing/func/SS/effective.sdc > $(BUILD)/reference_pin_bad.log 2>&1; \
+	  if [ $$? -ne 0 ] && grep -q '^FAIL: tests/cases/reference_pin_bad.sdc counts from' $(BUILD)/reference_pin_bad.log; then \
+	    echo "check-reference-pin: fails on its bad input, as it must"; \
+	  else cat $(BUILD)/reference_pin_bad.log; echo "check-reference-pin: did not fail on its bad input"; exit 1; fi
