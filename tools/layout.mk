@@ -67,18 +67,19 @@ $(FLOW_DIR)/6_final.gds: $(FLOW_DIR)/6_final.def $(call layout_sources,gds)
 	  -r flow/merge_gds.py,$(FLOW_DIR)/6_final_gds.log)
 	grep "^gds" $(FLOW_DIR)/6_final_gds.log && test -s $@
 
-# hand-off views: one session for the corner-free views, one for each corner's timing model (that
-# corner alone loaded) and one for the shift constraints
+# hand-off views: one session for the corner-free views, and one for each mode and corner (that corner alone
+# loaded) for the timing models and the constraints
 HANDOFF_DIR ?= $(BUILD)/handoff
 SOURCES_handoff = flow/handoff.tcl $(LAYOUT_COMMON) $(SHIFT_SDC)
 handoff_step = $(call layout_logged,FLOW_BUILD=$(REVISION_DIR) FUNC_SDC=$(FUNC_SDC) $(2) FLOW_INPUT=$(REVISION_DIR)/6_final.def HANDOFF_DIR=$(HANDOFF_DIR) HANDOFF_STEP=$(1) \
   $(PINNED) laypnr -threads $(THREADS) -exit flow/handoff.tcl,$(HANDOFF_DIR)/$(1).log)
 hand-off: $(HANDOFF_DIR)/tmu_fast.lib
 $(HANDOFF_DIR)/tmu_fast.lib: $(REVISION_DIR)/6_final.gds $(call layout_sources,handoff)
-	mkdir -p $(HANDOFF_DIR)
+	rm -rf $(HANDOFF_DIR) && mkdir -p $(HANDOFF_DIR)
 	$(call handoff_step,views,)
-	$(call handoff_step,slow,)
-	$(call handoff_step,fast,)
-	$(call handoff_step,shift,FUNC_SDC=$(SHIFT_SDC))
+	$(call handoff_step,func_slow,)
+	$(call handoff_step,func_fast,)
+	$(call handoff_step,shift_slow,FUNC_SDC=$(SHIFT_SDC))
+	$(call handoff_step,shift_fast,FUNC_SDC=$(SHIFT_SDC))
 	grep -h '^handoff' $(HANDOFF_DIR)/*.log
 	ls -l $(HANDOFF_DIR)
