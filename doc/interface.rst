@@ -389,13 +389,30 @@ Order
 
 The block holds the arrival order of every stored message and receive.
 Each of the two stores (posted receives and unexpected messages) has a
-16-bit order counter, which advances on every store into it, and the
-stored entry keeps the advanced value as its stamp, so the newest entry
-has age 0. The age of an entry is the
-counter minus its stamp, modulo 65,536. The oldest of several candidates
-is the one with the greatest age. Ages are exact because host mode starts
-before any live age can reach 32,768 (see Host mode). The age field of a
-match completion is the age of the stored entry that was matched.
+16-bit order counter. The counter advances on every operation that stores
+into its store or fails to store there (see Host mode), and the receives'
+counter also advances when a sweeping wildcard receive is returned because
+a header that it may be owed was spilled. A stored entry keeps the
+advanced value as its stamp. The age of an entry is the counter minus its
+stamp, modulo 65,536. The oldest of several candidates is the one with
+the greatest age. Ages are exact because host mode starts before any live
+age can reach 32,768 (see Host mode). The age field of a match completion
+is the age of the stored entry that was matched.
+
+A flushed entry is given with its age at the flush. Every other spilled
+or returned completion has age 0: the record of a failed store, a
+wildcard receive returned behind a spilled header, and every header
+spilled and post returned after the flush.
+Every entry stored before a failed operation is therefore flushed with an
+age of at least 1, while the failed operation's record, given ahead of
+the flush, has age 0. An operation that ends normally after it is flushed
+with age 0 and follows it in completion order.
+
+The host restores the arrival order with one rule. It takes the spilled
+and returned completions received since the last accepted resume, and
+orders the spilled messages and the returned receives each apart,
+greatest age first and completions of equal age in completion order. It
+then pairs receives and messages in these orders.
 
 Configuration
 -------------
@@ -450,17 +467,18 @@ hands matching to the host instead. Host mode starts on any of these:
 The operation whose store failed is the first completion of host mode:
 a message is spilled and a receive returned, with age 0, and both count.
 A wildcard receive that is searching while a header that it matches
-fails to be stored is returned too, with age 0.
+fails to be stored is returned too, with age 0. Both records take their
+place among the flushed entries by the rule in Order.
 
 On entry the block finishes the operations already issued and issues no
 other. It then flushes every stored entry: each unexpected message is
 issued as a spilled completion and delivered with its payload, and each
 posted receive is issued as a returned completion. Each flushed
-completion gives the entry's age at the flush, so the host can restore
-the order within each store. Headers and commands wait until the flush
-has ended. If host mode starts while both stores and the list are empty,
-no completion marks it, and the host learns of it from the first spilled
-or returned completion that follows.
+completion gives the entry's age at the flush, from which the host
+restores the order of each store (see Order). Headers and commands wait
+until the flush has ended. If host mode starts while both stores and the
+list are empty, no completion marks it, and the host learns of it from
+the first spilled or returned completion that follows.
 
 The flush takes the posted receives in the bins first, bin by bin, then
 the unexpected messages in the bins, then the list. While ``cpl_ready``
@@ -496,11 +514,10 @@ The host's obligations:
   Every completion that the block issued ahead of the refusal, the whole
   flush and every return of a command sent before the resume among them,
   precedes it on ``cpl_``.
-- The host then matches its own lists of spilled messages and returned
-  receives against each other, oldest first: the flushed entries of each
-  store by age (greatest first), then the rest in completion order, and
-  sends a resume with the count. Because headers are held after the
-  refusal, this count is final, and the resume is accepted.
+- The host then orders its spilled messages and returned receives and
+  pairs them as Order gives, and sends a resume with the count. Because
+  headers are held after the refusal, this count is final, and the
+  resume is accepted.
 - After an accepted resume the host first posts its remaining receives in
   their order, and matches every new receive against its own remaining
   messages before posting it, since those messages are older than any
@@ -742,9 +759,10 @@ sweep of the unexpected messages, as in the base block, and the message
 stays stored. A wildcard receive in a reserved context takes no message:
 the best entry of its sweep, the list winner and the late candidate are
 all discarded, and because it cannot be stored in the list, it is returned
-with age 0 as the first completion of host mode. A header that arrives
-during the sweep and matches the receive is kept as its late candidate
-whatever the bit, as in the base block. The bit is applied once, when the
+with age 0 as the first completion of host mode. This is a failed store,
+which takes its place among the returned receives by the rule in Order.
+A header that arrives during the sweep and matches the receive is kept
+as its late candidate whatever the bit, as in the base block. The bit is applied once, when the
 final operation of the sweep decides, to the sweep's best entry, the list
 winner and the late candidate alike. If the late candidate's store fails,
 the receive is returned with age 0 as in the base block. Software should

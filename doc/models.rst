@@ -212,8 +212,8 @@ Properties
        message, wildcards included; the stores and the host lists never
        hold a matching pair
      - every decision equals the serial reference in hit or miss and in
-       partner, and the flushed ages order each store as the reference
-       does; live ages stay below half the stamp range
+       partner, and the flushed ages order the unexpected messages as the
+       reference does; live ages stay below half the stamp range
    * - deadlock
      - from every state the parser's messages can all end matched or
        with the host with no matching pair left, and host mode can be
@@ -417,20 +417,26 @@ inserts against at most 256 inserts between scrubber visits.
 Decisions for the specification
 -------------------------------
 
-The models take the following rules, which the interface specification
-does not state:
+The models take the following rules for the specification:
 
 #. Headers are held during the flush as well as commands, so every
    flushed completion precedes every completion issued in host mode.
 #. The operation whose insert finds no room is issued first, as a spilled
    message or returned receive with age 0, and is counted. The flush
    follows.
-#. A stored entry keeps the counter's value before the counter advances,
-   so every flushed entry has an age of at least 1. A spilled or returned
-   completion issued in host mode has age 0.
-#. The host orders its lists by age for flushed entries, then by
-   completion order for entries with age 0, behind every message that it
-   kept from an earlier episode.
+#. A store's counter advances for every operation that stores into it or
+   fails to store there, and the receives' counter also for a sweeping
+   wildcard receive returned behind a spilled header. A stored entry keeps
+   the advanced value, so every entry stored before a failed operation is
+   flushed with an age of at least 1, and the failed operation's record,
+   given ahead of the flush, has age 0. An operation that ends normally
+   after it is flushed with age 0, after it in completion order. Every
+   header spilled and post returned after the flush has age 0.
+#. The host takes the spilled and returned completions received since the
+   last accepted resume, orders the messages and the receives each apart,
+   greatest age first and completions of equal age in completion order,
+   and pairs receives and messages in these orders, behind every message
+   that it kept from an earlier episode.
 #. The host's first resume carries its count at that moment. Where that
    count equals the block's count the resume is accepted, and the host
    matches its lists on the acceptance instead of the refusal. A count of
@@ -471,6 +477,16 @@ than in header order, returns the withheld credits in the write's own
 step, and allows two writes, so a third change of the bit is not
 checked. The reserved contexts of revision B are not
 modelled, since the messages model has one context.
+
+The models keep decisions 3 and 4 only in part. In the messages model a
+flushed entry's age is its place in its store counted from the newest,
+at least 1, and no operation ends normally after a failed store, since
+host mode starts in the step of the failure. Its host orders the spilled
+messages and returned receives in one list, by age and then completion
+order, rather than each store apart. The pipeline model advances a
+counter only on an insert that finds room, returns no wildcard receive
+behind a spilled header, and does not order the record of a failed store
+against the flushed entries.
 
 The pipeline model has no host protocol after entry, whose flush is one
 step, and no completions, payload or ring. Its traffic is bounded to 4

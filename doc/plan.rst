@@ -139,9 +139,9 @@ Order stamps and ageing
 ~~~~~~~~~~~~~~~~~~~~~~~
 
 Each table has a 16-bit order counter that advances on every insert into
-it, and the stamp of an entry is the counter's value at its insert (see
-Tiber-TMU interface, Order). Ages compare exactly while every live age is
-below 2^15. Every read of a bin, whether by a search, the scrubber or the
+it and on every insert into it that fails, and the stamp of an entry is
+the counter's value after its insert (Tiber-TMU interface, Order, gives
+every case). Ages compare exactly while every live age is below 2^15. Every read of a bin, whether by a search, the scrubber or the
 sweep, checks the ages of its valid entries against the age limit of the
 CONTROL register. List entries are checked every cycle. An entry whose
 age reaches the limit starts host mode, which empties the tables.
