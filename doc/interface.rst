@@ -216,7 +216,7 @@ Completion record
      - message length in bytes (match, spilled message)
    * - 143:142
      - reserved
-     -
+     - zero
    * - 159:144
      - age
      - age of the stored entry (see Order)
@@ -225,13 +225,17 @@ Completion record
      - first ring slot of the message
    * - 175:168
      - reserved
-     -
+     - zero
    * - 183:176
      - error
      - protocol error code
    * - 255:184
      - reserved
      - zero
+
+A field that the status does not give is zero. A returned receive gives
+its context, source and tag as the post carried them, also where
+any_source or any_tag is set.
 
 .. list-table:: Status values
    :header-rows: 1
@@ -290,13 +294,17 @@ discarded up to and including the beat with ``pld_last``.
 Payload framing
 ---------------
 
-Each eager header is followed on ``pld_`` by the payload of that message,
-in header order, and by no other. Its first byte is at byte ``offset`` of
+The payload of each eager header is sent on ``pld_`` in header order,
+one whole message after another. Its first byte is at byte ``offset`` of
 the first beat, its bytes follow in order across beats, and the last beat
 has ``pld_last`` set. A message of length ``L`` with offset ``o`` takes
 ``ceil((o + L) / 64)`` beats, and exactly one beat if ``L`` is 0. The block
 frames messages by ``pld_last`` alone. Rendezvous and configuration
 headers have no payload beats.
+
+A payload beat may be transferred in the same cycle as its header's
+transfer, or before it. ``pld_ready`` then holds back the beats that the
+block cannot yet place.
 
 The ring
 --------
@@ -539,7 +547,8 @@ A reset of the block alone is a reset of its interfaces. Completions,
 deliveries and credits in flight are lost. The parser must drop its
 credit count and wait for the return of 256 credits, and must restart
 payload framing at a message boundary: the first header after the
-reset is a new message whose payload beats all follow it. The host must
+reset is a new message, and every payload beat after the reset belongs
+to it or to a later message. The host must
 treat every receive that it posted before the reset as returned. The
 first cycle after the reset ends accepts a transfer on every input
 interface.
