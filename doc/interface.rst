@@ -350,6 +350,16 @@ message. Bytes past the message's length, and bits 511:128 of a
 rendezvous beat, are zero. A zero-length eager message is one beat of
 zeros.
 
+Delivery takes up one message at a time and reads up to three beats
+ahead of ``dlv_ready``. A completion with the payload bit is offered on
+``cpl_`` only while fewer than eight earlier ones wait for their message
+to be taken up. With ``dlv_ready`` held low the block therefore gives nine
+such completions where every message has four beats or more, ten where
+they have two or three, and twelve where they have one, and holds the
+next until delivery takes up another message. The completions behind a
+held one wait as well, and no operation issues while seven or more
+completions wait.
+
 While ``dlv_valid`` is low, ``dlv_data`` and ``dlv_last`` carry no
 transfer but follow the read side of the ring. Each of the two banks
 presents the row of its last access: the row last read for delivery, or
@@ -467,10 +477,20 @@ hands matching to the host instead. Host mode starts on any of these:
   least once in every 512 operations);
 - the message at the ring head is not matched and fewer than four slots
   are free, so that the parser may be unable to send its next message,
-  for 16 cycles in which no header is waiting or in flight (where credits
-  are withheld as a reserve, the withheld credits do not count as free);
+  for 16 cycles in which no header is in the block (where credits are
+  withheld as a reserve, the withheld credits do not count as free);
 - a configuration write with host_request set, outside host mode (in
   host mode it has no effect).
+
+For the ring-head cause a header is in the block from its transfer until
+its operation decides. With the last header transferred at edge ``t`` and
+issued without waiting, the 16 cycles follow edge ``t + 5``, the cause is
+seen at edge ``t + 21`` and host mode starts at edge ``t + 22``. A header
+that waits, in the header port while ``hdr_ready`` is low or behind other
+operations, moves these edges by its wait. A post that matches the head
+message is still matched if it is transferred by edge ``t + 20`` with no
+other command waiting. Host mode then starts all the same, unless the
+post was transferred by edge ``t + 12``.
 
 The operation whose store failed is the first completion of host mode:
 a message is spilled and a receive returned, with age 0, and both count.
@@ -478,27 +498,48 @@ A wildcard receive that is searching while a header that it matches
 fails to be stored is returned too, with age 0. Both records take their
 place among the flushed entries by the rule in Order.
 
-On entry the block finishes the operations already issued and issues no
-other. It then flushes every stored entry: each unexpected message is
-issued as a spilled completion and delivered with its payload, and each
-posted receive is issued as a returned completion. Each flushed
-completion gives the entry's age at the flush, from which the host
-restores the order of each store (see Order). Headers and commands wait
-until the flush has ended. If host mode starts while both stores and the
+On entry the block issues no further header or command. The operations
+already issued end normally, and a wildcard receive in its sweep goes on
+to its final operation, which decides as outside host mode. Besides such
+a wildcard receive, these operations can end normally after the cause:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Cause
+     - Operations that end normally after it
+   * - a failed store
+     - at most one, the operation issued next after the failing one
+   * - an entry's age
+     - at most one, issued in the cycle in which the age is seen
+   * - the ring head
+     - at most one command
+   * - a host_request write
+     - none
+
+Their completions precede the flush. The block then flushes every stored
+entry: each unexpected message is issued as a spilled completion and
+delivered with its payload, and each posted receive is issued as a
+returned completion. Each flushed completion gives the entry's age at
+the flush, from which the host restores the order of each store (see
+Order). Headers and commands wait until the flush has ended. If host mode starts while both stores and the
 list are empty, no completion marks it, and the host learns of it from
 the first spilled or returned completion that follows.
 
-The flush takes the posted receives in the bins first, bin by bin, then
-the unexpected messages in the bins, then the list. While ``cpl_ready``
-stays high and at most four deliveries are owed (completions with the
-payload bit whose last beat has not been taken), it issues one
-completion every two cycles within each of these three parts, and four
-cycles pass from the last completion of one part to the first of the
-next (five from the posted receives to the list where no unexpected
-message is in the bins). The completions of a flush of ``n`` entries in
-all three parts thus span ``2n + 2`` cycles, so full stores (1,032
-entries) are flushed in about 2.2 us. A low ``cpl_ready``, or more owed
-deliveries, hold the flush back.
+The flush takes the posted receives in the bins first, then the
+unexpected messages in the bins, each in ascending bin order, then the
+list. The order of the two ways of a bin, and of the list entries, is
+free. While ``cpl_ready`` stays high and no completion is held for its
+delivery (see Delivery), the flush issues one completion every two cycles
+within each of these three parts, and four cycles pass from the last
+completion of one part to the first of the next (five from the posted
+receives to the list where no unexpected message is in the bins). The
+completions of a flush of ``n`` entries in all three parts thus span
+``2n + 2`` cycles. Every stored message holds a ring slot, so a flush
+holds at most 512 + 256 + 8 = 776 entries (the receives in the bins, 256
+messages and the list), which take about 1.7 us. A low
+``cpl_ready``, or a completion held for its delivery, holds the flush
+back.
 
 In host mode each header that arrives is issued as a spilled completion,
 delivered with its payload, and each post command is returned. Spilled
@@ -578,8 +619,9 @@ Outcomes where requests meet
    * - a configuration write among matches
      - takes effect in header order
    * - host mode entry with operations in flight
-     - operations already issued end normally; all later ones are
-       handled in host mode after the flush
+     - operations already issued, and a wildcard receive in its sweep,
+       end normally (see Host mode); all later ones are handled in host
+       mode after the flush
 
 Revision B
 ----------

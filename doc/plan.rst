@@ -90,9 +90,9 @@ into the other table, into a free way of its bin, else into a free list
 entry. Configuration writes, resumes and protocol errors are operations
 too, so each takes effect in the order of its own stream.
 
-Issue also stops while the completion queue has room for fewer than
-eight records, which is how backpressure on ``cpl_ready`` reaches the
-engine.
+Issue also stops while the completion queue of 16 records has room for
+fewer than ten, which is how backpressure on ``cpl_ready``, and on
+deliveries owed, reaches the engine.
 
 Pipeline
 ~~~~~~~~
