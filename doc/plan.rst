@@ -107,10 +107,11 @@ E0    issue register (operation, key, bin), which drives the address of the
 E1    SRAM read of both ways of the bin, and the list match vector (one bit
       per entry) computed from the key between E0 and E1
 E2    read data, in the channel between the two ways, and the list winner
-E3    decision, after the way compare, the bypass and the oldest select of
-      three candidates (way 0, way 1, list winner)
-E4    SRAM write of an insert, valid flags and list changes, completion
-      request
+E3    decision and completion request, after the way compare, the bypass
+      and the oldest select of three candidates (way 0, way 1, list winner)
+E4    SRAM write of an insert, valid flags and list changes, and the
+      completion in the ``cpl_`` output register where the completion queue
+      is empty
 ====  ======================================================================
 
 Counted from an operation's E0, reads of the tables fall on odd edges
@@ -261,22 +262,23 @@ After a reset the manager returns all 256 credits at once.
 Latency and throughput
 ----------------------
 
-Without contention a header reaches ``cpl_valid`` 8 cycles after its
-transfer. The stages after the transfer edge are:
+Without contention the completion of a header can be transferred 7
+cycles after the header. Counted from the header's transfer at edge 0,
+in the edge convention of the Tiber-TMU interface:
 
 =============  ==============================================
-Edge           Register
+Edge           Registered at this edge
 =============  ==============================================
 0              ``hdr_`` port register (the transfer)
 1              header operation queue (classification, hash)
-2 to 6         E0 to E4, with the completion request at E4
-7              completion queue
-8              ``cpl_`` output register, ``cpl_valid`` high
+2 to 5         E0 to E3, with the completion request at E3
+6              ``cpl_`` output register, ``cpl_valid`` high
+7              the completion's transfer, at the earliest
 =============  ==============================================
 
-The 8 cycles hold only if an operation that enters an empty header queue
-issues at the next edge, and if the completion unit adds no more than the
-two edges shown.
+The 7 cycles hold only if an operation that enters an empty header queue
+issues at the next edge, and the completion queue is empty, so that the
+completion passes it in the same cycle.
 
 One operation every two cycles gives 937.5 / 2 = 468.75 million
 operations per second. One 512-bit row a cycle in and out gives
