@@ -440,8 +440,10 @@ The models take the following rules for the specification:
 #. The host's first resume carries its count at that moment. Where that
    count equals the block's count the resume is accepted, and the host
    matches its lists on the acceptance instead of the refusal. A count of
-   0 is always refused, since the block has issued at least one
-   completion.
+   0 is refused once the block has spilled or returned anything in host
+   mode. Where host mode began with empty stores and nothing has been
+   spilled or returned since (decision 8), the block's count is 0 and a
+   resume with count 0 is accepted.
 #. The refusal carries the block's count, which equals the host's count,
    and the host's second resume is then always accepted.
 #. A host_request write in host mode has no effect.
