@@ -198,8 +198,11 @@ Reset and test
 
 ``rst_n`` may change at any time: it enters only the block's own
 two-flop synchroniser, so the chip needs no reset synchroniser for it.
-When the block is in reset after ``rst_n`` changes is given in the
-Tiber-TMU interface, section Reset.
+The chip must hold it low for at least two periods of ``clk`` with
+``clk`` running, since a pulse that no rising edge samples is missed.
+Whatever the phase of a change, the block is in reset at most four
+cycles after ``rst_n`` falls and leaves it at most five cycles after it
+rises. The Tiber-TMU interface, section Reset, gives the edges.
 
 Every flop of the block is on one of 16 scan chains of 1,005 or 1,006
 flops, from ``scan_in[i]`` to ``scan_out[i]``, shifted at up to 100 MHz

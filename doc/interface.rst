@@ -578,9 +578,20 @@ The host's obligations:
 Reset
 -----
 
-``rst_n`` may fall at any time. It is synchronised inside the block,
-which is in reset from at most three cycles after ``rst_n`` falls until
-at most four cycles after it rises. While the block is in reset every
+``rst_n`` may change at any time. It enters two flops in series on the
+rising edge of ``clk`` and must stay low for at least two periods of
+``clk`` while ``clk`` runs. A low pulse that no rising edge samples does
+not reset the block, and a shorter pulse resets it wholly or not at all.
+
+With edge ``e`` the first rising edge at which the first flop takes
+``rst_n`` low, every ready and valid output is low from edge ``e + 2``.
+With edge ``r`` the first at which it takes ``rst_n`` high again, the
+ready outputs rise at edge ``r + 3``, so the first transfer can take place
+at edge ``r + 4``. A change of ``rst_n`` that meets the first flop's setup
+time is taken at the next edge, so the block is in reset at most three
+cycles after ``rst_n`` falls and leaves it at most four cycles after it
+rises. A change close to an edge can be taken one edge later, which makes
+these bounds four and five cycles. While the block is in reset every
 ready and valid output is low, so no port accepts or offers a transfer,
 and the ring, both stores, the list and every queue are emptied.
 
@@ -589,10 +600,9 @@ deliveries and credits in flight are lost. The parser must drop its
 credit count and wait for the return of 256 credits, and must restart
 payload framing at a message boundary: the first header after the
 reset is a new message, and every payload beat after the reset belongs
-to it or to a later message. The host must
-treat every receive that it posted before the reset as returned. The
-first cycle after the reset ends accepts a transfer on every input
-interface.
+to it or to a later message. The host must treat every receive that it
+posted before the reset as returned. The first cycle after the reset
+ends accepts a transfer on every input interface.
 
 Outcomes where requests meet
 ----------------------------
