@@ -133,8 +133,8 @@ messages model and the pipeline model are the Murphi models run by
      - medium
      - Kept in part. The range and the planned 16 stay, and the size is
        set nearest 50,000 cells only as far as the list path meets timing
-       at SS. The count is reported against the plan and the ceiling of
-       100,000.
+       at SS. The count is reported against the plan of 50,000 logic
+       cells, which sign-off holds to 1.5 times, 75,000.
      - placement runs (first synthesis and placement)
    * - 12
      - The head message is unmatched and one to three slots are free.

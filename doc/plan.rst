@@ -830,7 +830,8 @@ costs about 390 cells, so the range moves the count by about 3,100 cells
 either way. The value is set once, after the first synthesis, to bring
 the logic cell count nearest 50,000, but only as far as the list path
 (E0 to E2) still meets timing at SS after placement. The count is
-reported against the plan of 50,000 and the ceiling of 100,000.
+reported against the planned 50,000 logic cells, which sign-off holds to
+1.5 times, 75,000.
 
 .. list-table:: Logic cells by list size, first synthesis at SS
    :header-rows: 1
@@ -849,8 +850,8 @@ reported against the plan of 50,000 and the ceiling of 100,000.
      - not placed
 
 The list has 8 entries, the size nearest the planned 50,000 logic cells,
-and its paths keep 74 ps at the slow corner. The count stands against the
-specification's ceiling of 100,000 cells.
+and its paths keep 74 ps at the slow corner. Its 54,174 cells are within
+the 75,000 to which sign-off holds the plan.
 
 Verification
 ------------
