@@ -400,20 +400,20 @@ than tracks.
 
    pair     16.72 + 12 + 16.72                 = 45.44 um
    band     6 x 45.44                          = 272.64 um
-   left     306 - 272.64                       = 33.36 um
-   margins  2 x 3 um at the east and west ends
-   spaces   4 x 1.5 um between neighbouring pairs, no rows
-   gap      33.36 - 6 - 6                      = 21.36 um
+   spaces   4 x 2.0 um between neighbouring pairs, no rows
+   gap      323.41 - 272.64 - 8.0              = 42.77 um
 
-The remaining 21 um is the gap between the UMQ pair and ring slice 0. It
-holds the clock trunk and the south pins (``clk``, ``rst_n``,
+The band starts at the core's west edge and ends at its east edge, and
+the 2 um macro halos fill the spaces between pairs. The remaining 42.8 um
+of the frozen core's width is the gap between the UMQ pair and ring
+slice 0. It holds the clock trunk and the south pins (``clk``, ``rst_n``,
 ``scan_en``, ``scan_in[15:0]``, ``scan_out[15:0]``), with the reset
 synchroniser and the scan port buffers next to them. The band is 84 um
 tall and 272.6 x 84 = 22,900 um2 of macros and channels.
 
-The north 170 - 84 = 86 um holds the port registers along the pin field,
-the ingress units and their queues, the list, the aligner, the ring
-manager and the completion and delivery units.
+The north 179.55 - 84 = 95.55 um holds the port registers along the pin
+field, the ingress units and their queues, the list, the aligner, the
+ring manager and the completion and delivery units.
 
 Pin field
 ~~~~~~~~~
@@ -739,9 +739,9 @@ Count and spacing
 The groups stand on a lattice of 36 x 24 um over the north area (9
 columns of 35.9 um and 4 rows of 22.5 um) and down the middle of every
 channel of the macro band at least 6 um wide, 4 a channel, which are the
-six pair channels and the clock gap. The 1.5 um spaces between pairs and
-the 3 um margins at the east and west ends get no column, since their
-cells are within reach of the next channel.
+six pair channels and the clock gap. The 2.0 um spaces between pairs lie
+within the macros' halos and hold no cells, and the band leaves no room
+at the core's east and west ends.
 
 .. code-block:: text
 
@@ -757,9 +757,9 @@ slowest paths are its changed ones: with a group 10 to 25 um from the
 credit logic's gates, revision C's gate cost 170 ps as a NOR2 and an
 inverter of x1 drive (run field-01), and the lattice of 36 x 24 um keeps
 a group within 21 um of any point of the north area. In the band the
-farthest cells are those at the core's east and west ends, about 25 um
-from the nearest channel's group. The floorplan check measures the
-distance from every cell's centre to the nearest group's centre.
+farthest cells are those at the edges of the clock gap, about 22 um from
+the gap's column. The floorplan check measures the distance from every
+cell's centre to the nearest group's centre.
 
 Placement, clock and scan
 ~~~~~~~~~~~~~~~~~~~~~~~~~
