@@ -217,11 +217,10 @@ Revision B
 
 Revision B adds a credit reserve and reserved contexts (Tiber-TMU
 interface, section Revision B). It is made as two ECOs on the routed base
-layout, and keeps the pins and their order, outline, macros, grid and
-clock tree of the base block: 136 cells are added and 23 removed, no
-cell of the base moves, and the one new flop joins an existing clock
-gate's leaf and scan chain. Its views replace the base block's one for
-one.
+layout, which add, remove, move and resize cells, and keeps the pins and
+their order, outline, macros, grid and clock tree of the base block. The
+one new flop joins an existing clock gate's leaf and scan chain. Its
+views replace the base block's one for one.
 
 The credit reserve withholds up to 8 credits while more than 240 slots
 are in use. The receive parser then reaches the point at which a message
