@@ -518,7 +518,18 @@ package tmu_model_pkg;
       age_seen = -1;
     endfunction
 
+    // an op that stores, or fails to store, steps the order count of its store
+    function void step_ages(bit unexpected);
+      foreach (entries[i])
+        if (entries[i].unexpected == unexpected) begin
+          entries[i].age_low++;
+          entries[i].age_high++;
+        end
+      check_ages();
+    endfunction
+
     function bit store(entry_t e, bit masked);
+      step_ages(e.unexpected);
       if (!masked && ways_used(e.unexpected, e.bin) < 2) begin
         e.in_list = 0;
       end else if (list_fill < LIST_ENTRIES) begin
@@ -527,11 +538,6 @@ package tmu_model_pkg;
       end else begin
         return 0;
       end
-      foreach (entries[i])
-        if (entries[i].unexpected == e.unexpected) begin
-          entries[i].age_low++;
-          entries[i].age_high++;
-        end
       e.age_low = 0;
       e.age_high = 0;
       entries.push_back(e);
@@ -691,6 +697,7 @@ package tmu_model_pkg;
       if ((c.any_source || c.any_tag) && failed_header_matches(log, c)) begin
         owed_any_time.push_back(own(log, with_age(returned_now(c), 0, 0)));
         triggers++;
+        step_ages(0);
         return;
       end
       found = -1;
