@@ -40,6 +40,7 @@ package tmu_bench_pkg;
     bit [15:0] context_id;
     bit [23:0] source;
     bit [31:0] tag;
+    int posted;
   endclass
 
   class command_item;
@@ -64,16 +65,16 @@ package tmu_bench_pkg;
     bit [15:0] context_id;
     bit [23:0] source;
     bit [31:0] tag;
-    bit flushed;
+    int round;
     int age;
-    int arrival;
+    int rank;
   endclass
 
   class held_receive;
     receive_rec receive;
-    bit flushed;
+    int round;
     int age;
-    int arrival;
+    int rank;
   endclass
 
   // xorshift64* stream
@@ -254,7 +255,8 @@ module tmu_tb;
   // host
   int host_state;
   int host_consumed;
-  int host_arrival;
+  int host_rank;
+  int host_round;
   int next_handle;
   receive_rec outstanding[bit [31:0]];
   bit [31:0] outstanding_order[$];
@@ -307,7 +309,6 @@ module tmu_tb;
   int credit_returns;
   int most_states;
 
-  bit completion_flushed;
   int completion_message;
   bit completion_fence;
   bit first_access_pending;
@@ -624,6 +625,7 @@ module tmu_tb;
     activity++;
     if (c.fence) command_fence_index = board.log.commands.size() - 1;
     if (c.kind == COMMAND_ITEM_POST) begin
+      if (c.receive.posted == 0) c.receive.posted = commands_accepted;
       outstanding[c.receive.handle] = c.receive;
       outstanding_order.push_back(c.receive.handle);
     end
@@ -633,11 +635,12 @@ module tmu_tb;
     return command_beat(0, r.any_source, r.any_tag, r.context_id, r.source, r.tag, r.handle);
   endfunction
 
-  // host lists, oldest first: flushed entries by age, then arrivals
-  function automatic bit held_older(bit flushed_a, int age_a, int arrival_a, bit flushed_b, int age_b, int arrival_b);
-    if (flushed_a != flushed_b) return flushed_a;
-    if (flushed_a && age_a != age_b) return age_a > age_b;
-    return arrival_a < arrival_b;
+  // host lists, oldest first, from the records alone: each host-mode round
+  // apart, greatest age first, then completion order
+  function automatic bit held_older(int round_a, int age_a, int rank_a, int round_b, int age_b, int rank_b);
+    if (round_a != round_b) return round_a < round_b;
+    if (age_a != age_b) return age_a > age_b;
+    return rank_a < rank_b;
   endfunction
 
   function automatic int host_message_for(receive_rec r);
@@ -646,10 +649,41 @@ module tmu_tb;
     foreach (host_messages[i])
       if (receive_matches(r.any_source, r.any_tag, r.context_id, r.source, r.tag, host_messages[i].context_id,
                           host_messages[i].source, host_messages[i].tag))
-        if (best < 0 || held_older(host_messages[i].flushed, host_messages[i].age, host_messages[i].arrival,
-                                   host_messages[best].flushed, host_messages[best].age, host_messages[best].arrival))
+        if (best < 0 || held_older(host_messages[i].round, host_messages[i].age, host_messages[i].rank,
+                                   host_messages[best].round, host_messages[best].age, host_messages[best].rank))
           best = i;
     return best;
+  endfunction
+
+  // the message that MPI order owes a receive the host holds: the first
+  // posted receive takes the first arrived message, by the bench's own record
+  function automatic int owed_message(receive_rec r);
+    int owed;
+    held_message pool[$];
+    held_receive earlier[$];
+    pool = host_messages;
+    earlier = host_receives.find(item) with (item.receive.posted < r.posted);
+    earlier.sort() with (item.receive.posted);
+    earlier.push_back(null);
+    foreach (earlier[i]) begin
+      receive_rec one;
+      one = (earlier[i] == null) ? r : earlier[i].receive;
+      owed = -1;
+      foreach (pool[j])
+        if (receive_matches(one.any_source, one.any_tag, one.context_id, one.source, one.tag, pool[j].context_id,
+                            pool[j].source, pool[j].tag) && (owed < 0 || pool[j].message < pool[owed].message))
+          owed = j;
+      if (earlier[i] == null) return owed < 0 ? -1 : pool[owed].message;
+      if (owed >= 0) pool.delete(owed);
+    end
+    return -1;
+  endfunction
+
+  function automatic void check_host_pair(receive_rec r, int found, int owed);
+    check_scenario++;
+    if ((found < 0 ? -1 : host_messages[found].message) != owed)
+      fail($sformatf("host gives receive %0h message %0d, MPI order owes it message %0d", r.handle,
+                     found < 0 ? -1 : host_messages[found].message, owed));
   endfunction
 
   function automatic void host_pair_lists();
@@ -657,10 +691,21 @@ module tmu_tb;
     command_item c;
     command_item reposts[$];
     int found;
+    int owed[$];
+    foreach (host_receives[i]) owed.push_back(owed_message(host_receives[i].receive));
     sorted = host_receives;
-    sorted.sort() with (item.flushed ? (item.age - 1000000) : item.arrival);
+    for (int i = 1; i < sorted.size(); i++)
+      for (int j = i; j > 0 && held_older(sorted[j].round, sorted[j].age, sorted[j].rank,
+                                          sorted[j-1].round, sorted[j-1].age, sorted[j-1].rank); j--) begin
+        held_receive swap;
+        swap = sorted[j];
+        sorted[j] = sorted[j-1];
+        sorted[j-1] = swap;
+      end
     foreach (sorted[i]) begin
       found = host_message_for(sorted[i].receive);
+      foreach (host_receives[j])
+        if (host_receives[j] == sorted[i]) check_host_pair(sorted[i].receive, found, owed[j]);
       if (found >= 0) begin
         host_messages.delete(found);
         host_matched++;
@@ -694,7 +739,7 @@ module tmu_tb;
   endfunction
 
   // completions as the host consumes them; a drain's fence is counted apart
-  function automatic void completion_consumed(bit [255:0] c, int message, bit flushed, bit fence);
+  function automatic void completion_consumed(bit [255:0] c, int message, bit fence);
     int status;
     bit [31:0] handle;
     status = int'(c[3:0]);
@@ -719,9 +764,9 @@ module tmu_tb;
         h.context_id = c[23:8];
         h.source = c[47:24];
         h.tag = c[79:48];
-        h.flushed = flushed;
+        h.round = host_round;
         h.age = int'(c[159:144]);
-        h.arrival = host_arrival++;
+        h.rank = host_rank++;
         host_messages.push_back(h);
       end
       STATUS_RETURNED: begin
@@ -731,9 +776,9 @@ module tmu_tb;
         if (!outstanding.exists(handle)) fail($sformatf("returned receive %0h, which is not posted", handle));
         h = new();
         h.receive = outstanding[handle];
-        h.flushed = flushed;
+        h.round = host_round;
         h.age = int'(c[159:144]);
-        h.arrival = host_arrival++;
+        h.rank = host_rank++;
         host_receives.push_back(h);
         outstanding.delete(handle);
       end
@@ -759,6 +804,7 @@ module tmu_tb;
         if (host_state != HOST_WAIT_ACCEPT) fail("resume accepted before the refusal");
         if (int'(handle) != host_consumed) fail($sformatf("accepted resume carries count %0d, host consumed %0d", handle, host_consumed));
         acceptances++;
+        host_round++;
         host_state = HOST_NORMAL;
       end
       default: ;
@@ -779,6 +825,7 @@ module tmu_tb;
       if (c.gap > 0 && cycle - last_command_cycle <= c.gap) return null;
       if (c.kind != COMMAND_ITEM_POST) return command_queue.pop_front();
       found = host_message_for(c.receive);
+      check_host_pair(c.receive, found, owed_message(c.receive));
       if (found < 0) return command_queue.pop_front();
       host_messages.delete(found);
       host_matched++;
@@ -880,6 +927,7 @@ module tmu_tb;
     outstanding.delete();
     outstanding_order.delete();
     host_state = HOST_NORMAL;
+    host_round++;
     host_consumed = 0;
     proven_headers = 0;
     proven_commands = 0;
@@ -942,7 +990,6 @@ module tmu_tb;
       check_completions++;
       if (board.states.size() > most_states) most_states = board.states.size();
       completion_message = message;
-      completion_flushed = flushed;
 
       // ops of one stream take effect in order, so a completion shows every op of its stream up to its own
       if (origin_header >= proven_headers) proven_headers = origin_header + 1;
@@ -973,7 +1020,7 @@ module tmu_tb;
         path_request_fields = {8'(m.slot), m.start_bank, 4'(rows_of(m.rendezvous, m.length)),
                                3'(m.rendezvous ? 1 : eager_slots(m.length))};
       end
-      completion_consumed(cpl_data, completion_message, completion_flushed, completion_fence);
+      completion_consumed(cpl_data, completion_message, completion_fence);
       completion_pending = 0;
     end
     completion_stalled = (cpl_valid === 1'b1) && !cpl_ready;
@@ -2507,7 +2554,6 @@ module tmu_tb;
     payload_window_in = 0;
     payload_window_out = 0;
     payload_window_starved = 0;
-    completion_flushed = 0;
     completion_fence = 0;
     completion_message = -1;
     flush_part_last = -1;
@@ -2572,7 +2618,8 @@ module tmu_tb;
     dlv_ready = 1'b0;
     next_handle = 32'h100;
     host_state = HOST_NORMAL;
-    host_arrival = 0;
+    host_rank = 0;
+    host_round = 0;
     control_age_limit = 14;
     set_stalls(0, 0, 0, 100, 100);
     reset_low = 1;
