@@ -34,6 +34,7 @@
       "+test=host_list",
       "+test=host_ring",
       "+test=host_age",
+      "+test=host_order",
       "+test=reset",
       "+test=backpressure",
       "+test=config",

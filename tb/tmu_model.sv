@@ -350,6 +350,7 @@ package tmu_model_pkg;
     int owed_in_order[$];
     int owed_any_order[$];
     int owed_any_time[$];
+    int failed_headers[$];
 
     // the op whose completions are being made, or none in a flush
     int origin_header;
@@ -375,6 +376,7 @@ package tmu_model_pkg;
       owed_in_order.delete();
       owed_any_order.delete();
       owed_any_time.delete();
+      failed_headers.delete();
     endfunction
 
     function block_state copy();
@@ -395,6 +397,7 @@ package tmu_model_pkg;
       w.owed_in_order = owed_in_order;
       w.owed_any_order = owed_any_order;
       w.owed_any_time = owed_any_time;
+      w.failed_headers = failed_headers;
       return w;
     endfunction
 
@@ -463,7 +466,9 @@ package tmu_model_pkg;
       h = mix(h, set);
       set = 0;
       foreach (owed_any_time[i]) set = set + log.pool_hash[owed_any_time[i]];
-      return mix(h, set);
+      h = mix(h, set);
+      foreach (failed_headers[i]) h = mix(h, longint'(failed_headers[i]));
+      return h;
     endfunction
 
     // take the observed completion from what this state owes, or report a miss
@@ -632,6 +637,7 @@ package tmu_model_pkg;
       entry.tag = h.tag;
       if (!store(entry, 0)) begin
         owed_any_time.push_back(own(log, with_age(with_message(base_expect(STATUS_SPILLED, 1), h), 0, 0)));
+        failed_headers.push_back(next_header - 1);
         triggers++;
         arm(CAUSE_FULL);
       end
@@ -645,15 +651,14 @@ package tmu_model_pkg;
       return with_handle(e, c.handle);
     endfunction
 
-    // a header whose store failed, among the ops still in flight, that this wildcard receive matches
+    // a header whose store failed, among the ops still in flight, that this wildcard receive matches; its spilled
+    // completion may already be out, since a sweeping receive ends long after it
     function bit failed_header_matches(op_log log, command_op c);
-      expect_t e;
+      header_op h;
       if (armed < 0) return 0;
-      foreach (owed_any_time[i]) begin
-        e = log.pool[owed_any_time[i]];
-        if (e.value[3:0] == 4'(STATUS_SPILLED) &&
-            receive_matches(c.any_source, c.any_tag, c.context_id, c.source, c.tag, e.value[23:8], e.value[47:24], e.value[79:48]))
-          return 1;
+      foreach (failed_headers[i]) begin
+        h = log.headers[failed_headers[i]];
+        if (receive_matches(c.any_source, c.any_tag, c.context_id, c.source, c.tag, h.context_id, h.source, h.tag)) return 1;
       end
       return 0;
     endfunction
@@ -761,6 +766,7 @@ package tmu_model_pkg;
       // the failed store's completion is the first of host mode, ahead of the flush
       foreach (owed_any_time[i]) owed_in_order.push_back(owed_any_time[i]);
       owed_any_time.delete();
+      failed_headers.delete();
       entries.delete();
       list_fill = 0;
       mode = MODE_HOST;

@@ -257,6 +257,12 @@ module tmu_tb;
   int host_consumed;
   int host_rank;
   int host_round;
+
+  // records and host pairings, for the directed order cases
+  bit [255:0] record_data[$];
+  int record_message[$];
+  int record_at;
+  int host_given[bit [31:0]];
   int next_handle;
   receive_rec outstanding[bit [31:0]];
   bit [31:0] outstanding_order[$];
@@ -680,6 +686,7 @@ module tmu_tb;
   endfunction
 
   function automatic void check_host_pair(receive_rec r, int found, int owed);
+    if (found >= 0) host_given[r.handle] = host_messages[found].message;
     check_scenario++;
     if ((found < 0 ? -1 : host_messages[found].message) != owed)
       fail($sformatf("host gives receive %0h message %0d, MPI order owes it message %0d", r.handle,
@@ -748,6 +755,8 @@ module tmu_tb;
       fences_seen++;
       return;
     end
+    record_data.push_back(c);
+    record_message.push_back(message);
     status_seen[status]++;
     if (status == STATUS_ERROR) error_seen[c[183:176] & 8'h7]++;
     case (status)
@@ -2179,6 +2188,207 @@ module tmu_tb;
     drain("matching after the ring drained");
   endtask
 
+  // order after a failed store: records of each store by age, greatest first, then completion order
+  function automatic int message_id(bit [15:0] context_id, bit [23:0] source, bit [31:0] tag, int length);
+    for (int i = messages.size() - 1; i >= 0; i--)
+      if (messages[i].context_id == context_id && messages[i].source == source && messages[i].tag == tag &&
+          messages[i].length == length)
+        return i;
+    fail($sformatf("no message %0h/%0h/%0h of length %0d", context_id, source, tag, length));
+    return -1;
+  endfunction
+
+  // the next match, spilled or returned record; a message by its id, a receive by its handle, any age below 0
+  function automatic void expect_record(int status, int id, int age, string what);
+    bit [255:0] c;
+    int seen_id;
+    while (record_at < record_data.size() && int'(record_data[record_at][3:0]) > STATUS_RETURNED) record_at++;
+    check_scenario++;
+    if (record_at >= record_data.size()) fail($sformatf("%s: no record left, expected %s", what, status_name(status)));
+    c = record_data[record_at];
+    seen_id = (status == STATUS_SPILLED) ? record_message[record_at] : int'(c[111:80]);
+    if (int'(c[3:0]) != status || seen_id != id || (age >= 0 && int'(c[159:144]) != age))
+      fail($sformatf("%s: record %s (message %0d), expected %s of %0h with age %0d", what, describe(c), record_message[record_at],
+                     status_name(status), id, age));
+    record_at++;
+  endfunction
+
+  function automatic void expect_records_end(string what);
+    while (record_at < record_data.size() && int'(record_data[record_at][3:0]) > STATUS_RETURNED) record_at++;
+    check_scenario++;
+    if (record_at < record_data.size()) fail($sformatf("%s: record %s beyond those expected", what, describe(record_data[record_at])));
+  endfunction
+
+  function automatic void expect_given(bit [31:0] handle, int message, string what);
+    check_scenario++;
+    if (!host_given.exists(handle)) fail($sformatf("%s: the host gave receive %0h no message, expected message %0d", what, handle, message));
+    if (host_given[handle] != message)
+      fail($sformatf("%s: the host gave receive %0h message %0d, expected message %0d", what, handle, host_given[handle], message));
+  endfunction
+
+  // eight wildcard receives fill the list
+  task automatic fill_list_with_wildcards(bit [15:0] context_id, output bit [31:0] handles[8]);
+    for (int i = 0; i < 8; i++) handles[i] = post(context_id, 24'(i), 32'd0, 1, 1);
+    drain("list full of wildcard receives");
+  endtask
+
+  // cases 1 and 4: a message whose bin and the list are full, with a header of the same source just behind it
+  task automatic failed_message(bit with_follower);
+    bit [15:0] context_id;
+    bit [31:0] wildcards[8];
+    bit [31:0] tag_first;
+    bit [31:0] tag;
+    bit [31:0] tag_follower;
+    bit [31:0] receives[3];
+    int first;
+    int older;
+    int failed;
+    int follower;
+    string label;
+    label = with_follower ? "failed message and follower" : "failed message";
+    context_id = 16'h0BBB;
+    tag_first = tag_in_bin(context_id, 24'd1, 90, 0);
+    tag = tag_in_bin(context_id, 24'd2, 90, 0);
+    tag_follower = tag_in_bin(context_id, 24'd2, 91, 0);
+    host_keep_returns = 1;
+    fill_list_with_wildcards(16'h0AAA, wildcards);
+    record_at = record_data.size();
+    send(rendezvous_item(context_id, 24'd1, tag_first, 10));
+    send(eager_item(context_id, 24'd2, tag, 100, 0));
+    send(eager_item(context_id, 24'd2, tag, 200, 0));
+    if (with_follower) send(eager_item(context_id, 24'd2, tag_follower, 300, 0));
+    drain(label);
+    host_keep_returns = 0;
+    first = message_id(context_id, 24'd1, tag_first, 10);
+    older = message_id(context_id, 24'd2, tag, 100);
+    failed = message_id(context_id, 24'd2, tag, 200);
+    expect_record(STATUS_SPILLED, failed, 0, label);
+    expect_record(STATUS_SPILLED, first, with_follower ? 3 : 2, label);
+    expect_record(STATUS_SPILLED, older, with_follower ? 2 : 1, label);
+    if (with_follower) begin
+      follower = message_id(context_id, 24'd2, tag_follower, 300);
+      expect_record(STATUS_SPILLED, follower, 0, label);
+    end
+    for (int i = 0; i < 8; i++) expect_record(STATUS_RETURNED, int'(wildcards[i]), 7 - i, label);
+    expect_records_end(label);
+
+    // receives after the resume take the held messages
+    if (with_follower) begin
+      for (int i = 0; i < 3; i++) receives[i] = post(context_id, 24'd2, 32'd0, 0, 1);
+      drain({label, ", receives"});
+      expect_given(receives[0], older, label);
+      expect_given(receives[1], failed, label);
+      expect_given(receives[2], follower, label);
+    end else begin
+      receives[0] = post(context_id, 24'd2, tag);
+      receives[1] = post(context_id, 24'd2, tag);
+      receives[2] = post(context_id, 24'd1, tag_first);
+      drain({label, ", receives"});
+      expect_given(receives[0], older, label);
+      expect_given(receives[1], failed, label);
+      expect_given(receives[2], first, label);
+    end
+    expect_records_end(label);
+  endtask
+
+  // case 2: a receive whose bin and the list are full
+  task automatic failed_receive();
+    bit [15:0] context_id;
+    bit [31:0] tag_other;
+    bit [31:0] tag;
+    bit [31:0] receives[3];
+    int stored[10];
+    int matched[2];
+    string label;
+    label = "failed receive";
+    context_id = 16'h0BBB;
+    for (int i = 0; i < 10; i++) send(rendezvous_item(16'h0DDD, 24'd3, tag_in_bin(16'h0DDD, 24'd3, 60, i), i));
+    drain("list full of messages");
+    for (int i = 0; i < 10; i++) stored[i] = message_id(16'h0DDD, 24'd3, tag_in_bin(16'h0DDD, 24'd3, 60, i), i);
+    tag_other = tag_in_bin(context_id, 24'd4, 120, 0);
+    tag = tag_in_bin(context_id, 24'd5, 120, 0);
+    record_at = record_data.size();
+    receives[0] = post(context_id, 24'd4, tag_other);
+    receives[1] = post(context_id, 24'd5, tag);
+    receives[2] = post(context_id, 24'd5, tag);
+    drain(label);
+    expect_record(STATUS_RETURNED, int'(receives[2]), 0, label);
+    expect_record(STATUS_RETURNED, int'(receives[0]), 2, label);
+    expect_record(STATUS_RETURNED, int'(receives[1]), 1, label);
+    for (int i = 0; i < 10; i++) expect_record(STATUS_SPILLED, stored[i], 9 - i, label);
+    expect_records_end(label);
+
+    // the reposted receives keep their order
+    send(eager_item(context_id, 24'd5, tag, 50, 0));
+    send(eager_item(context_id, 24'd5, tag, 60, 0));
+    drain({label, ", messages"});
+    expect_record(STATUS_MATCH, int'(receives[1]), -1, label);
+    expect_record(STATUS_MATCH, int'(receives[2]), -1, label);
+    expect_records_end(label);
+  endtask
+
+  // case 3: a sweeping wildcard receive returned behind a message whose bin and the list are full
+  task automatic returned_wildcard();
+    bit [15:0] context_id;
+    bit [31:0] wildcards[8];
+    bit [31:0] tag_other;
+    bit [31:0] tag;
+    bit [31:0] sweeper;
+    bit [31:0] receive;
+    int long_sweep[120];
+    int other;
+    int older;
+    int newer;
+    string label;
+    label = "returned wildcard";
+    context_id = 16'h0BBB;
+    host_keep_returns = 1;
+    fill_list_with_wildcards(16'h0AAA, wildcards);
+    for (int b = 0; b < 120; b++) send(rendezvous_item(16'h0CCC, 24'd9, tag_in_bin(16'h0CCC, 24'd9, b, 0), b));
+    tag_other = tag_in_bin(context_id, 24'd3, 230, 0);
+    tag = tag_in_bin(context_id, 24'd2, 230, 0);
+    send(rendezvous_item(context_id, 24'd3, tag_other, 1));
+    send(eager_item(context_id, 24'd2, tag, 40, 0));
+    drain("bins filled for a long sweep");
+    for (int b = 0; b < 120; b++) long_sweep[b] = message_id(16'h0CCC, 24'd9, tag_in_bin(16'h0CCC, 24'd9, b, 0), b);
+    other = message_id(context_id, 24'd3, tag_other, 1);
+    older = message_id(context_id, 24'd2, tag, 40);
+    record_at = record_data.size();
+    sweeper = post(context_id, 24'd2, 32'd0, 0, 1);
+    wait_count(COUNT_COMMANDS, commands_accepted + 1, "sweeping wildcard accepted");
+    wait_cycles(8);
+    send(eager_item(context_id, 24'd2, tag, 60, 0));
+    drain(label);
+    host_keep_returns = 0;
+    newer = message_id(context_id, 24'd2, tag, 60);
+    expect_record(STATUS_SPILLED, newer, 0, label);
+    expect_record(STATUS_RETURNED, int'(sweeper), 0, label);
+    for (int b = 0; b < 120; b++) expect_record(STATUS_SPILLED, long_sweep[b], 122 - b, label);
+    expect_record(STATUS_SPILLED, other, 2, label);
+    expect_record(STATUS_SPILLED, older, 1, label);
+    for (int i = 0; i < 8; i++) expect_record(STATUS_RETURNED, int'(wildcards[i]), 8 - i, label);
+    expect_records_end(label);
+    expect_given(sweeper, older, label);
+
+    receive = post(context_id, 24'd2, tag);
+    drain({label, ", receive"});
+    expect_given(receive, newer, label);
+    expect_records_end(label);
+  endtask
+
+  task automatic test_host_order();
+    int only;
+    set_stalls(0, 0, 0, 100, 100);
+    if (!$value$plusargs("case=%d", only)) only = 0;
+    if (only == 0 || only == 1) failed_message(0);
+    empty_block("failed message done");
+    if (only == 0 || only == 2) failed_receive();
+    empty_block("failed receive done");
+    if (only == 0 || only == 3) returned_wildcard();
+    empty_block("returned wildcard done");
+    if (only == 0 || only == 4) failed_message(1);
+  endtask
+
   // host mode by the stamp threshold
   // each batch of receives ends with a reserved-opcode command: its error completion shows that every receive of the batch
   // is stored before the batch's headers go out, so the old entry's age is exact
@@ -2649,6 +2859,7 @@ module tmu_tb;
       "host_list": test_host_list();
       "host_ring": test_host_ring();
       "host_age": test_host_age();
+      "host_order": test_host_order();
       "reset": test_reset();
       "backpressure": test_backpressure();
       "config": test_config();
