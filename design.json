@@ -35,6 +35,7 @@
       "+test=host_ring",
       "+test=host_age",
       "+test=host_order",
+      "+test=ring_held",
       "+test=reset",
       "+test=backpressure",
       "+test=config",

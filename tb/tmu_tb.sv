@@ -2389,6 +2389,88 @@ module tmu_tb;
     if (only == 0 || only == 4) failed_message(1);
   endtask
 
+  // ring head unmatched and short of slots while headers wait in the header port
+  bit watch_port;
+  int port_held_cycles;
+
+  always @(posedge clk)
+    if (watch_port && rst_n === 1'b1 && dut.u_hdr_ingress.header_valid === 1'b1) begin
+      port_held_cycles++;
+      check_scenario++;
+      if (dut.u_match_engine.mode == 2'd0 && dut.u_match_engine.host_trigger === 1'b1)
+        fail($sformatf("host mode starts while a header of context %0h waits in the header port", dut.u_hdr_ingress.header[23:8]));
+    end
+
+  task automatic held_headers(int delay);
+    bit [31:0] sweeping;
+    bit [31:0] tags[3];
+    int fill;
+    int latest;
+    int ids[3];
+    longint post_cycle;
+    string label;
+    label = $sformatf("three headers %0d cycles after a sweeping post", delay);
+    host_keep_returns = 1;
+    fill = headers_accepted;
+    for (int b = 0; b < 150; b++) send(rendezvous_item(16'h0600, 24'd1, tag_in_bin(16'h0600, 24'd1, b, 0), b));
+    for (int k = 0; k < 25; k++) begin
+      parser_item item;
+      item = eager_item(16'h0601, 24'd1, tag_in_bin(16'h0601, 24'd1, 150 + k, 0), 449, 0);
+      item.gap = (k < 13) ? 10 : 0;
+      send(item);
+    end
+    for (int k = 0; k < 3; k++) send(rendezvous_item(16'h0601, 24'd1, tag_in_bin(16'h0601, 24'd1, 175 + k, 0), k));
+    wait_count(COUNT_HEADERS, fill + 178, "ring filled");
+    if (credits != 3) fail($sformatf("%s: the parser holds %0d credits after the fill, expected 3", label, credits));
+    port_held_cycles = 0;
+    watch_port = 1;
+
+    // the post is taken 6 cycles after the last fill header
+    wait_cycles(4);
+    sweeping = post(16'h0602, 24'd1, 32'd0, 0, 1);
+    wait_cycles(delay);
+    for (int k = 0; k < 3; k++) begin
+      tags[k] = tag_in_bin(16'h0603, 24'd1, 200 + k, 0);
+      send(rendezvous_item(16'h0603, 24'd1, tags[k], k));
+    end
+    wait_count(COUNT_HEADERS, fill + 181, "three headers");
+    post_cycle = board.log.commands[board.log.commands.size() - 1].accepted;
+    latest = board.log.headers.size() - 1;
+    check_scenario++;
+    if (board.log.headers[latest - 2].accepted - post_cycle != delay ||
+        board.log.headers[latest].accepted - board.log.headers[latest - 2].accepted != 2 ||
+        post_cycle - board.log.headers[latest - 3].accepted != 6)
+      fail($sformatf("%s: post %0d cycles after the fill, headers at %0d, %0d and %0d cycles after the post", label,
+                     post_cycle - board.log.headers[latest - 3].accepted, board.log.headers[latest - 2].accepted - post_cycle,
+                     board.log.headers[latest - 1].accepted - post_cycle, board.log.headers[latest].accepted - post_cycle));
+    drain(label);
+    watch_port = 0;
+    host_keep_returns = 0;
+    $display("%s: port held a header for %0d cycles", label, port_held_cycles);
+
+    // the three are stored and flushed with the rest, newest last
+    for (int k = 0; k < 3; k++) ids[k] = message_id(16'h0603, 24'd1, tags[k], k);
+    for (int i = record_data.size() - 1; i >= 0; i--)
+      for (int k = 0; k < 3; k++)
+        if (record_message[i] == ids[k]) begin
+          check_scenario++;
+          if (int'(record_data[i][3:0]) == STATUS_SPILLED && int'(record_data[i][159:144]) != 2 - k)
+            fail($sformatf("%s: header %0d spilled with age %0d, expected to be flushed with age %0d", label, k,
+                           record_data[i][159:144], 2 - k));
+        end
+    empty_block(label);
+  endtask
+
+  task automatic test_ring_held();
+    int only;
+    set_stalls(0, 0, 0, 100, 100);
+    if ($value$plusargs("delay=%d", only)) begin
+      held_headers(only);
+    end else begin
+      for (int delay = 1; delay <= 7; delay++) held_headers(delay);
+    end
+  endtask
+
   // host mode by the stamp threshold
   // each batch of receives ends with a reserved-opcode command: its error completion shows that every receive of the batch
   // is stored before the batch's headers go out, so the old entry's age is exact
@@ -2830,6 +2912,7 @@ module tmu_tb;
     host_state = HOST_NORMAL;
     host_rank = 0;
     host_round = 0;
+    watch_port = 0;
     control_age_limit = 14;
     set_stalls(0, 0, 0, 100, 100);
     reset_low = 1;
@@ -2860,6 +2943,7 @@ module tmu_tb;
       "host_ring": test_host_ring();
       "host_age": test_host_age();
       "host_order": test_host_order();
+      "ring_held": test_ring_held();
       "reset": test_reset();
       "backpressure": test_backpressure();
       "config": test_config();
