@@ -153,8 +153,7 @@ if {$phase eq "route"} {
 
   set held 0
   set shapes 0
-  set path [odb::dbWirePath]
-  set shape [odb::dbWirePathShape]
+  set item [odb::dbShape]
   foreach net [$block getNets] {
     if {[$net isSpecial]} continue
     set wire [$net getWire]
@@ -167,23 +166,21 @@ if {$phase eq "route"} {
         set owner $net
       }
       set swire [odb::dbSWire_create $owner FIXED]
-      set iterator [odb::dbWirePathItr]
+      # every shape of the wire, its patches included, which a walk along its paths leaves out
+      set iterator [odb::dbWireShapeItr]
       $iterator begin $wire
-      while {[$iterator getNextPath $path]} {
-        while {[$iterator getNextShape $shape]} {
-          set item [$shape cget -shape]
-          if {[$item isVia]} {
-            set via [$item getTechVia]
-            if {$via eq "NULL"} {
-              set via [$item getVia]
-            }
-            lassign [$item getViaXY] vx vy
-            odb::dbSBox_create $swire $via $vx $vy NONE
-          } else {
-            odb::dbSBox_create $swire [$item getTechLayer] [$item xMin] [$item yMin] [$item xMax] [$item yMax] NONE
+      while {[$iterator next $item]} {
+        if {[$item isVia]} {
+          set via [$item getTechVia]
+          if {$via eq "NULL"} {
+            set via [$item getVia]
           }
-          incr shapes
+          lassign [$item getViaXY] vx vy
+          odb::dbSBox_create $swire $via $vx $vy NONE
+        } else {
+          odb::dbSBox_create $swire [$item getTechLayer] [$item xMin] [$item yMin] [$item xMax] [$item yMax] NONE
         }
+        incr shapes
       }
       odb::dbWire_destroy $wire
       incr held

@@ -116,6 +116,9 @@ def inside(node, rect, margin=0):
 
 # a kept shape as its centre line grown by a via's landing, against a pin's shape on the same layer
 SPACING = 18
+
+# output pins of the library's cells
+OUTPUT_PINS = {"Y", "QN", "Q", "CON", "SN", "GCLK"}
 LANDING = 14
 
 
@@ -316,16 +319,32 @@ def main():
             continue
         try:
             elements = parse(statements)
-            new_statements, removed = prune(net, elements, kept_pins, dict(roles["lost"]), layers)
+            on_cut_layers = all(element.layer in layers and
+                                (element.kind != "via" or f"M{level(element.layer) + 1}" in layers)
+                                for element in elements)
+            if on_cut_layers:
+                # a net wired on the cut layers alone is routed again whole, which leaves no dead end and no cut
+                # line end beside another net
+                new_statements, removed = [], len(elements)
+            else:
+                new_statements, removed = prune(net, elements, kept_pins, dict(roles["lost"]), layers)
         except ValueError as error:
             sys.exit(f"prune: {error}")
         summary["statements removed"] += removed
-        if roles["gained"]:
-            # the branch joins the gained pins to the kept pin nearest them all
+        if on_cut_layers:
+            if len(kept_pins) + len(roles["gained"]) > 1:
+                routes.append(f"{net} whole")
+                summary["routed whole"] += 1
+            else:
+                summary["left with one pin"] += 1
+        elif roles["gained"]:
+            # the branch joins the gained pins to the kept driver, else to the kept pin nearest them all, because the
+            # old wire's via can cover a small input pin and leave the router no access point beside it
             if not kept_pins:
                 sys.exit(f"prune: {net} gains pins but keeps none")
             gained = [shapes[0][1] for shapes in roles["gained"].values()]
-            anchor = min(kept_pins, key=lambda key: sum(distance(kept_pins[key][0][1], rect) for rect in gained))
+            drivers = [key for key in kept_pins if key[1] in OUTPUT_PINS]
+            anchor = min(drivers or kept_pins, key=lambda key: sum(distance(kept_pins[key][0][1], rect) for rect in gained))
             terminals = [f"{inst} {pin}" for inst, pin in roles["gained"]] + [f"{anchor[0]} {anchor[1]}"]
             routes.append(f"{net} branch {' '.join(terminals)}")
             summary["given a branch"] += 1

@@ -12,12 +12,12 @@ def = "$build/revc/flow/6_final.def"
 gds = "$build/revc/flow/6_final.gds"
 
 # cells, their places and fill stay as routed in revision B, and so do ports, pins, pin order, outline and the clock
-# tree; the new nets and branches route on M2 and M3, and the changed nets' old wires are cut back on M1 to M4 alone,
-# so M5 to M9 and V4 to V9 are left alone
+# tree; the new nets and branches route on M2 and M3, and the changed nets' old wires are cut back or routed again on
+# M1 to M5 alone, so M6 to M9 and V5 to V9 are left alone
 [frozen]
 start = "$build/revb/flow/6_final.def"
 keep = ["base_layers", "ports", "pins", "pin_order", "outline", "clock_tree"]
-layers = ["M5", "M6", "M7", "M8", "M9", "V4", "V5", "V6", "V7", "V8", "V9"]
+layers = ["M6", "M7", "M8", "M9", "V5", "V6", "V7", "V8", "V9"]
 
 # a metal-only change adds, removes, moves and resizes no cell
 [[goal]]
