@@ -16,7 +16,7 @@ $(REVC_DIR)/synth/tmu.v: $(REVC_DIR)/sources.done tools/synth.tcl $(FUNC_SDC)
 # the change in three sessions: rewiring of the spares, the routes of the new nets and branches in a scratch layout
 # where every other net is fixed, and the spliced layout's checks, netlist and parasitics; between them the changed
 # nets' old wires are cut back at their lost pins on the cut layers alone
-REVC_CUT_LAYERS := M1,M2,M3,M4
+REVC_CUT_LAYERS := M1,M2,M3,M4,M5
 revc-eco: $(REVC_FLOW)/6_final.def
 $(REVC_FLOW)/eco_rewired.def: $(ECO2_DIR)/6_final.def $(REVC_COMMON)
 	mkdir -p $(@D)
