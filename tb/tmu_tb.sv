@@ -2390,17 +2390,6 @@ module tmu_tb;
   endtask
 
   // ring head unmatched and short of slots while headers wait in the header port
-  bit watch_port;
-  int port_held_cycles;
-
-  always @(posedge clk)
-    if (watch_port && rst_n === 1'b1 && dut.u_hdr_ingress.header_valid === 1'b1) begin
-      port_held_cycles++;
-      check_scenario++;
-      if (dut.u_match_engine.mode == 2'd0 && dut.u_match_engine.host_trigger === 1'b1)
-        fail($sformatf("host mode starts while a header of context %0h waits in the header port", dut.u_hdr_ingress.header[23:8]));
-    end
-
   task automatic held_headers(int delay);
     bit [31:0] sweeping;
     bit [31:0] tags[3];
@@ -2422,8 +2411,6 @@ module tmu_tb;
     for (int k = 0; k < 3; k++) send(rendezvous_item(16'h0601, 24'd1, tag_in_bin(16'h0601, 24'd1, 175 + k, 0), k));
     wait_count(COUNT_HEADERS, fill + 178, "ring filled");
     if (credits != 3) fail($sformatf("%s: the parser holds %0d credits after the fill, expected 3", label, credits));
-    port_held_cycles = 0;
-    watch_port = 1;
 
     // the post is taken 6 cycles after the last fill header
     wait_cycles(4);
@@ -2444,20 +2431,25 @@ module tmu_tb;
                      post_cycle - board.log.headers[latest - 3].accepted, board.log.headers[latest - 2].accepted - post_cycle,
                      board.log.headers[latest - 1].accepted - post_cycle, board.log.headers[latest].accepted - post_cycle));
     drain(label);
-    watch_port = 0;
     host_keep_returns = 0;
-    $display("%s: port held a header for %0d cycles", label, port_held_cycles);
 
-    // the three are stored and flushed with the rest, newest last
-    for (int k = 0; k < 3; k++) ids[k] = message_id(16'h0603, 24'd1, tags[k], k);
-    for (int i = record_data.size() - 1; i >= 0; i--)
-      for (int k = 0; k < 3; k++)
-        if (record_message[i] == ids[k]) begin
+    // host mode starts only once the three are stored, so they are flushed with the rest, newest last; a header
+    // that host mode met in the port would be spilled after the flush with age 0
+    for (int k = 0; k < 3; k++) begin
+      bit seen;
+      ids[k] = message_id(16'h0603, 24'd1, tags[k], k);
+      seen = 0;
+      for (int i = 0; i < record_data.size(); i++)
+        if (record_message[i] == ids[k] && int'(record_data[i][3:0]) == STATUS_SPILLED) begin
+          seen = 1;
           check_scenario++;
-          if (int'(record_data[i][3:0]) == STATUS_SPILLED && int'(record_data[i][159:144]) != 2 - k)
+          if (int'(record_data[i][159:144]) != 2 - k)
             fail($sformatf("%s: header %0d spilled with age %0d, expected to be flushed with age %0d", label, k,
                            record_data[i][159:144], 2 - k));
         end
+      check_scenario++;
+      if (!seen) fail($sformatf("%s: header %0d neither matched nor spilled", label, k));
+    end
     empty_block(label);
   endtask
 
@@ -2912,7 +2904,6 @@ module tmu_tb;
     host_state = HOST_NORMAL;
     host_rank = 0;
     host_round = 0;
-    watch_port = 0;
     control_age_limit = 14;
     set_stalls(0, 0, 0, 100, 100);
     reset_low = 1;
