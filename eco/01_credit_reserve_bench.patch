@@ -10,7 +10,7 @@ a burst, the counting edge, host mode and a reset with credits withheld.
 
 --- a/tb/tmu_tb.sv
 +++ b/tb/tmu_tb.sv
-@@ -112,7 +112,9 @@
+@@ -113,7 +113,9 @@
  
    localparam int DRAIN_LIMIT = 50000;
    localparam bit [15:0] FENCE_CONTEXT = 16'hFFFC;
@@ -21,7 +21,7 @@ a burst, the counting edge, host mode and a reset with credits withheld.
    localparam int RESET_ENTRY_CYCLES = 3;
    localparam int RESET_EXIT_CYCLES = 4;
    localparam int RESET_RETURN_CYCLES = 64;
-@@ -213,7 +215,18 @@
+@@ -214,7 +216,18 @@
    int ring_used;
    int tail_slot;
    bit start_bank;
@@ -41,7 +41,7 @@ a burst, the counting edge, host mode and a reset with credits withheld.
  
    // payload path model and the port values it steps on, one cycle late
    payload_path path;
-@@ -594,6 +607,8 @@
+@@ -601,6 +614,8 @@
      end
      board.log.headers.push_back(h);
      headers_accepted++;
@@ -50,7 +50,7 @@ a burst, the counting edge, host mode and a reset with credits withheld.
      activity++;
      if (item.fence) header_fence_index = board.log.headers.size() - 1;
      if (kind == 0 && !item.with_payload)
-@@ -794,6 +809,8 @@
+@@ -850,6 +865,8 @@
      for (int i = 0; i < delivery_queue.size() && i < 4; i++) $display("  delivery owed: message %0d", delivery_queue[i]);
      $display("  credits %0d, slots in use %0d, beats queued %0d, pld valid %b ready %b, dlv valid %b ready %b, last beat at %0d",
               credits, ring_used, beat_queue.size(), pld_valid, pld_ready, dlv_valid, dlv_ready, last_beat_cycle);
@@ -59,7 +59,7 @@ a burst, the counting edge, host mode and a reset with credits withheld.
    endfunction
  
    // ring and credits
-@@ -803,38 +820,84 @@
+@@ -859,38 +876,84 @@
      return -1;
    endfunction
  
@@ -165,7 +165,7 @@ a burst, the counting edge, host mode and a reset with credits withheld.
    function automatic void release_message(int message);
      foreach (ring[i])
        if (ring[i].message == message) begin
-@@ -859,10 +922,16 @@
+@@ -915,10 +978,16 @@
      r.released_at = cycle;
      ring.push_back(r);
      ring_used = SLOTS;
@@ -183,7 +183,7 @@ a burst, the counting edge, host mode and a reset with credits withheld.
      delivery_queue.delete();
      delivery_beat = 0;
      beat_queue.delete();
-@@ -1041,6 +1110,7 @@
+@@ -1097,6 +1166,7 @@
      if (slots > credits && !item.forced) begin
        if (item.convertible && credits >= 1) begin
          convert_to_rendezvous(item);
@@ -191,7 +191,7 @@ a burst, the counting edge, host mode and a reset with credits withheld.
          slots = 1;
        end else begin
          return;
-@@ -1173,6 +1243,7 @@
+@@ -1229,6 +1299,7 @@
        dlv_ready <= 1'b0;
      end else begin
        check_known();
@@ -199,7 +199,7 @@ a burst, the counting edge, host mode and a reset with credits withheld.
  
        // transfers
        if (hdr_valid && hdr_ready === 1'b1) begin
-@@ -1197,14 +1268,13 @@
+@@ -1253,14 +1324,13 @@
          last_beat_cycle = cycle;
          if (payload_window) payload_window_in++;
        end
@@ -217,7 +217,7 @@ a burst, the counting edge, host mode and a reset with credits withheld.
  
        // ring view for the model
        // until the return after reset the block has every slot free, whatever the parser holds
-@@ -1258,7 +1328,6 @@
+@@ -1314,7 +1384,6 @@
      reset_low = 0;
      reset_rise_cycle = cycle;
      ring[0].released_at = cycle;
@@ -225,7 +225,7 @@ a burst, the counting edge, host mode and a reset with credits withheld.
      awaiting_first_access = 1;
      first_access_check = first_access;
      control_age_limit = 14;
-@@ -1462,6 +1531,8 @@
+@@ -1518,6 +1587,8 @@
               acceptances, host_matched, receives_kept);
      $display("MODEL states at most %0d, widest search %0d, longest drain %0d cycles, %0d fences", most_states, board.widest,
               longest_drain, fences_seen);
@@ -234,8 +234,8 @@ a burst, the counting edge, host mode and a reset with credits withheld.
    endfunction
  
    // counters the tests wait on
-@@ -2132,6 +2203,229 @@
-     drain("matching after the ring drained");
+@@ -2463,6 +2534,229 @@
+     end
    endtask
  
 +  // credit reserve
@@ -464,7 +464,7 @@ a burst, the counting edge, host mode and a reset with credits withheld.
    // host mode by the stamp threshold
    // each batch of receives ends with a reserved-opcode command: its error completion shows that every receive of the batch
    // is stored before the batch's headers go out, so the old entry's age is exact
-@@ -2497,6 +2791,9 @@
+@@ -2828,6 +3122,9 @@
      latency_probes = 0;
      latency_enforced = 0;
      credit_returns = 0;
@@ -474,7 +474,7 @@ a burst, the counting edge, host mode and a reset with credits withheld.
      most_states = 0;
      match_window = 0;
      match_window_cycles = 0;
-@@ -2584,7 +2881,6 @@
+@@ -2915,7 +3212,6 @@
      reset_low = 0;
      reset_rise_cycle = cycle;
      ring[0].released_at = cycle;
@@ -482,11 +482,11 @@ a burst, the counting edge, host mode and a reset with credits withheld.
      awaiting_first_access = 1;
      first_access_check = 0;
  
-@@ -2601,6 +2897,7 @@
+@@ -2932,6 +3228,7 @@
        "wildcard": test_wildcard();
        "host_list": test_host_list();
        "host_ring": test_host_ring();
 +      "reserve": test_reserve();
        "host_age": test_host_age();
-       "reset": test_reset();
-       "backpressure": test_backpressure();
+       "host_order": test_host_order();
+       "ring_held": test_ring_held();

@@ -3,13 +3,16 @@ Testbench and reference model of revision B, step 2: the reserved contexts.
 The model keeps reserve_contexts from each CONTROL write. While it is set,
 an operation in contexts 0xFFF0 to 0xFFFF takes no list entry and does not
 go to the list, and a wildcard receive there is returned with age 0 as a
-failed store. Run test=reserved_context takes the config cases and adds
+failed store, which steps the receives' order count. Run test=reserved_context takes the config cases and adds
 a reset with the bit set, both ends of the range, a write between
 headers, writes during a sweep, and two stretches that write the bit with
 reserved entries stored, judged at the ports only. In the second, a
 message and a receive go to the list while the bit is 0, and after the
 bit is set an exact receive and a header of their keys must end stored,
-not matched with them.
+not matched with them. The run ends with a wildcard receive in a reserved
+context, returned with age 0 while an older exact receive of its context
+is flushed with age 1, and the message spilled after them must go to the
+older receive.
 
 --- a/tb/tmu_model.sv
 +++ b/tb/tmu_model.sv
@@ -21,7 +24,7 @@ not matched with them.
      entry_t entries[$];
      int list_fill;
      int owed_in_order[$];
-@@ -370,6 +371,7 @@
+@@ -371,6 +372,7 @@
        for (int i = 0; i < ENTRY_LAG; i++) recent[i] = -1;
        age_limit = 14;
        age_seen = -1;
@@ -29,7 +32,7 @@ not matched with them.
        entries.delete();
        list_fill = 0;
        owed_in_order.delete();
-@@ -390,6 +392,7 @@
+@@ -392,6 +394,7 @@
        w.recent = recent;
        w.age_limit = age_limit;
        w.age_seen = age_seen;
@@ -37,7 +40,7 @@ not matched with them.
        w.entries = entries;
        w.list_fill = list_fill;
        w.owed_in_order = owed_in_order;
-@@ -412,6 +415,11 @@
+@@ -415,6 +418,11 @@
        return e.age_high;
      endfunction
  
@@ -49,7 +52,7 @@ not matched with them.
      function bit waiting();
        return owed_in_order.size() != 0 || owed_any_order.size() != 0;
      endfunction
-@@ -441,6 +449,7 @@
+@@ -444,6 +452,7 @@
        for (int i = 0; i < ENTRY_LAG; i++) h = mix(h, longint'(recent[i]));
        h = mix(h, longint'(age_limit));
        h = mix(h, longint'(age_seen));
@@ -57,8 +60,8 @@ not matched with them.
        set = 0;
        rank[0] = 0;
        rank[1] = 0;
-@@ -521,7 +530,7 @@
-     function bit store(entry_t e, bit masked);
+@@ -537,7 +546,7 @@
+       step_ages(e.unexpected);
        if (!masked && ways_used(e.unexpected, e.bin) < 2) begin
          e.in_list = 0;
 -      end else if (list_fill < LIST_ENTRIES) begin
@@ -66,7 +69,7 @@ not matched with them.
          list_fill++;
          e.in_list = 1;
        end else begin
-@@ -584,6 +593,7 @@
+@@ -595,6 +604,7 @@
        end
        if (h.kind == HEADER_CONFIG) begin
          age_limit = clamp_age_limit(int'(h.value[7:4]));
@@ -74,7 +77,7 @@ not matched with them.
          // ops already issued behind the write still end normally
          if (mode == MODE_NORMAL) begin
            if (h.value[0]) arm(CAUSE_REQUEST);
-@@ -599,9 +609,9 @@
+@@ -610,9 +620,9 @@
        end
        found = -1;
        foreach (entries[i])
@@ -87,8 +90,8 @@ not matched with them.
            found = i;
        if (found >= 0) begin
          e = with_message(base_expect(STATUS_MATCH, 1), h);
-@@ -693,10 +703,19 @@
-         triggers++;
+@@ -705,10 +715,20 @@
+         step_ages(0);
          return;
        end
 +
@@ -96,6 +99,7 @@ not matched with them.
 +      if ((c.any_source || c.any_tag) && reserved(c.context_id)) begin
 +        owed_any_time.push_back(own(log, with_age(returned_now(c), 0, 0)));
 +        triggers++;
++        step_ages(0);
 +        arm(CAUSE_FULL);
 +        return;
 +      end
@@ -109,7 +113,7 @@ not matched with them.
            found = i;
        if (found >= 0) begin
          h = log.headers[entries[found].id];
-@@ -831,6 +850,21 @@
+@@ -844,6 +864,21 @@
        credits_now = 0;
      endfunction
  
@@ -133,7 +137,7 @@ not matched with them.
        count = log.headers.size();
 --- a/tb/tmu_tb.sv
 +++ b/tb/tmu_tb.sv
-@@ -333,6 +333,18 @@
+@@ -340,6 +340,18 @@
    longint last_beat_cycle;
    longint dump_cycle;
  
@@ -152,9 +156,9 @@ not matched with them.
    // drain: the headers and commands known to have taken effect, and the fences that show it for the rest
    int proven_headers;
    int proven_commands;
-@@ -719,6 +731,10 @@
-       return;
-     end
+@@ -773,6 +785,10 @@
+     record_data.push_back(c);
+     record_message.push_back(message);
      status_seen[status]++;
 +    if (status == STATUS_MATCH || status == STATUS_RETURNED) begin
 +      receive_status[handle] = status;
@@ -163,7 +167,7 @@ not matched with them.
      if (status == STATUS_ERROR) error_seen[c[183:176] & 8'h7]++;
      case (status)
        STATUS_MATCH: begin
-@@ -998,7 +1014,13 @@
+@@ -1055,7 +1071,13 @@
        completion_pending = 1;
        completions_seen++;
        activity++;
@@ -178,7 +182,7 @@ not matched with them.
          board.dump();
          dump_ring();
          fail(board.failure);
-@@ -1229,7 +1251,8 @@
+@@ -1285,7 +1307,8 @@
            fail($sformatf("first ready %0d cycles after rst_n rose", cycle - reset_rise_cycle));
          if (first_access_check) begin
            check_reset++;
@@ -188,7 +192,7 @@ not matched with them.
              fail($sformatf("first cycle after reset accepts hdr %b cmd %b pld %b", hdr_ready, cmd_ready, pld_ready));
          end
        end
-@@ -1314,6 +1337,7 @@
+@@ -1370,6 +1393,7 @@
      rst_n = 1'b0;
      reset_low = 1;
      reset_fall_cycle = cycle;
@@ -196,7 +200,7 @@ not matched with them.
      path.lose();
      restart_epoch();
  
-@@ -1333,9 +1357,8 @@
+@@ -1389,9 +1413,8 @@
      control_age_limit = 14;
    endtask
  
@@ -207,7 +211,7 @@ not matched with them.
      item = eager_item(16'h00F1, 24'h1, 32'h1, 40, 3);
      item.beat[109:80] = 30'd600;
      item.beats.delete();
-@@ -1354,6 +1377,24 @@
+@@ -1410,6 +1433,24 @@
      pld_valid <= 1'b1;
      pld_data <= item.beats[0];
      pld_last <= 1'b1;
@@ -232,7 +236,7 @@ not matched with them.
      c = new();
      c.kind = COMMAND_ITEM_POST;
      c.receive = new_receive(16'h00F1, 24'h2, 32'h2, 0, 0);
-@@ -1487,12 +1528,12 @@
+@@ -1543,12 +1584,12 @@
    endfunction
  
    function automatic bit [31:0] control_value(bit host_request);
@@ -247,7 +251,7 @@ not matched with them.
    endfunction
  
    // end of run: take every stored entry back through host mode and check the ring is empty
-@@ -1533,6 +1574,7 @@
+@@ -1589,6 +1630,7 @@
               longest_drain, fences_seen);
      $display("RESERVE most withheld %0d, returns that ended the reserve %0d, eager messages sent as rendezvous %0d", withheld_most,
               reserve_releases, fallbacks);
@@ -255,7 +259,7 @@ not matched with them.
    endfunction
  
    // counters the tests wait on
-@@ -2426,6 +2468,336 @@
+@@ -2757,6 +2799,368 @@
      reserve_reset(16'h0F40);
    endtask
  
@@ -579,6 +583,37 @@ not matched with them.
 +    loose_end();
 +  endtask
 +
++  // a wildcard receive in a reserved context is returned with age 0 ahead of the flush of an older receive
++  task automatic reserved_wildcard_order();
++    bit [31:0] older;
++    bit [31:0] sweeping;
++    bit [31:0] tag;
++    int message;
++    string label;
++    label = "wildcard in a reserved context";
++    empty_block("ahead of a wildcard in a reserved context");
++    write_reserve(1);
++    drain("bit set ahead of a wildcard in a reserved context");
++    host_keep_returns = 1;
++    tag = tag_in_bin(16'hFFFB, 24'd7, 43, 0);
++    older = post(16'hFFFB, 24'd7, tag);
++    command_fence("older receive stored");
++    record_at = record_data.size();
++    sweeping = post(16'hFFFB, 24'd0, 32'd0, 1, 1);
++    wait_count(COUNT_HOST_ENTRIES, host_mode_entries + 1, "host mode by a wildcard in a reserved context");
++    send(rendezvous_item(16'hFFFB, 24'd7, tag, 5));
++    drain(label);
++    host_keep_returns = 0;
++    message = message_id(16'hFFFB, 24'd7, tag, 5);
++    expect_record(STATUS_RETURNED, int'(sweeping), 0, label);
++    expect_record(STATUS_RETURNED, int'(older), 1, label);
++    expect_record(STATUS_SPILLED, message, 0, label);
++    expect_records_end(label);
++    expect_given(older, message, label);
++    write_reserve(0);
++    drain("bit cleared after a wildcard in a reserved context");
++  endtask
++
 +  task automatic test_reserved_context();
 +    test_config();
 +    reserved_reset();
@@ -587,12 +622,13 @@ not matched with them.
 +    reserved_sweep();
 +    reserved_loose();
 +    reserved_list_entry();
++    reserved_wildcard_order();
 +  endtask
 +
    // host mode by the stamp threshold
    // each batch of receives ends with a reserved-opcode command: its error completion shows that every receive of the batch
    // is stored before the batch's headers go out, so the old entry's age is exact
-@@ -2793,6 +3165,11 @@
+@@ -3124,6 +3528,11 @@
      credit_returns = 0;
      fallbacks = 0;
      reserve_releases = 0;
@@ -604,11 +640,11 @@ not matched with them.
      withheld_most = 0;
      most_states = 0;
      match_window = 0;
-@@ -2898,6 +3275,7 @@
+@@ -3229,6 +3638,7 @@
        "host_list": test_host_list();
        "host_ring": test_host_ring();
        "reserve": test_reserve();
 +      "reserved_context": test_reserved_context();
        "host_age": test_host_age();
-       "reset": test_reset();
-       "backpressure": test_backpressure();
+       "host_order": test_host_order();
+       "ring_held": test_ring_held();

@@ -62,7 +62,7 @@ above.
      entry_t entries[$];
      int list_fill;
      int owed_in_order[$];
-@@ -372,6 +383,7 @@
+@@ -373,6 +384,7 @@
        age_limit = 14;
        age_seen = -1;
        reserve = 0;
@@ -70,7 +70,7 @@ above.
        entries.delete();
        list_fill = 0;
        owed_in_order.delete();
-@@ -393,6 +405,7 @@
+@@ -395,6 +407,7 @@
        w.age_limit = age_limit;
        w.age_seen = age_seen;
        w.reserve = reserve;
@@ -78,7 +78,7 @@ above.
        w.entries = entries;
        w.list_fill = list_fill;
        w.owed_in_order = owed_in_order;
-@@ -450,6 +463,7 @@
+@@ -453,6 +466,7 @@
        h = mix(h, longint'(age_limit));
        h = mix(h, longint'(age_seen));
        h = mix(h, longint'(reserve));
@@ -86,7 +86,7 @@ above.
        set = 0;
        rank[0] = 0;
        rank[1] = 0;
-@@ -594,6 +608,7 @@
+@@ -605,6 +619,7 @@
        if (h.kind == HEADER_CONFIG) begin
          age_limit = clamp_age_limit(int'(h.value[7:4]));
          reserve = h.value[1];
@@ -94,7 +94,7 @@ above.
          // ops already issued behind the write still end normally
          if (mode == MODE_NORMAL) begin
            if (h.value[0]) arm(CAUSE_REQUEST);
-@@ -851,7 +866,7 @@
+@@ -865,7 +880,7 @@
      endfunction
  
      // after a stretch that only the ports judged, the block is idle with empty stores again
@@ -103,7 +103,7 @@ above.
        block_state state;
        state = new();
        state.start();
-@@ -859,6 +874,7 @@
+@@ -873,6 +888,7 @@
        state.next_command = log.commands.size();
        state.age_limit = age_limit;
        state.reserve = reserve;
@@ -111,7 +111,7 @@ above.
        states.delete();
        states.push_back(state);
        log.pool.delete();
-@@ -1195,6 +1211,14 @@
+@@ -1209,6 +1225,14 @@
          if (states[i].mode != MODE_NORMAL) return 1;
        return 0;
      endfunction
@@ -128,7 +128,7 @@ above.
    // one header as the ring writer takes it from the header queue
 --- a/tb/tmu_tb.sv
 +++ b/tb/tmu_tb.sv
-@@ -113,8 +113,10 @@
+@@ -114,8 +114,10 @@
    localparam int DRAIN_LIMIT = 50000;
    localparam bit [15:0] FENCE_CONTEXT = 16'hFFFC;
    localparam int RETURN_EDGES = 4;
@@ -141,7 +141,7 @@ above.
    localparam int RESET_ENTRY_CYCLES = 3;
    localparam int RESET_EXIT_CYCLES = 4;
    localparam int RESET_RETURN_CYCLES = 64;
-@@ -220,6 +222,7 @@
+@@ -221,6 +223,7 @@
    int withheld;
    int port_slots[$];
    longint port_transfer[$];
@@ -149,7 +149,7 @@ above.
    longint taken_edge[$];
    int taken_slots[$];
    int taken_settled;
-@@ -227,6 +230,29 @@
+@@ -228,6 +231,29 @@
    int fallbacks;
    int reserve_releases;
    int withheld_most;
@@ -179,7 +179,7 @@ above.
  
    // payload path model and the port values it steps on, one cycle late
    payload_path path;
-@@ -327,6 +353,7 @@
+@@ -334,6 +360,7 @@
    int control_age_limit;
    bit host_keep_returns;
    int host_think_cycles;
@@ -187,7 +187,7 @@ above.
    bit verbose;
    int low_streak;
    int receives_kept;
-@@ -537,7 +564,21 @@
+@@ -544,7 +571,21 @@
      writer_entry entry;
      int kind;
      int length;
@@ -209,7 +209,7 @@ above.
      kind = int'(item.beat[1:0]);
      length = int'(item.beat[109:80]);
      h.context_id = item.beat[23:8];
-@@ -558,6 +599,13 @@
+@@ -565,6 +606,13 @@
      end else if (kind == 2) begin
        h.kind = (item.beat[15:8] == 8'd0) ? HEADER_CONFIG : HEADER_ERROR;
        h.error = (item.beat[15:8] == 8'd0) ? 0 : 5;
@@ -223,7 +223,7 @@ above.
      end else if (kind == 0 && length > MAX_EAGER_BYTES) begin
        h.kind = HEADER_ERROR;
        h.error = 2;
-@@ -621,6 +669,7 @@
+@@ -628,6 +676,7 @@
      headers_accepted++;
      port_slots.push_back(h.kind == HEADER_MESSAGE ? slots : 0);
      port_transfer.push_back(cycle);
@@ -231,7 +231,7 @@ above.
      activity++;
      if (item.fence) header_fence_index = board.log.headers.size() - 1;
      if (kind == 0 && !item.with_payload)
-@@ -715,7 +764,7 @@
+@@ -767,7 +816,7 @@
      c.kind = COMMAND_ITEM_RESUME;
      c.beat = command_beat(1, 0, 0, 16'd0, 24'd0, 32'd0, 32'd0);
      c.gap = 0;
@@ -240,7 +240,7 @@ above.
      c.fence = 0;
      resume_queue.push_back(c);
    endfunction
-@@ -735,7 +784,10 @@
+@@ -789,7 +838,10 @@
        receive_status[handle] = status;
        receive_age[handle] = int'(c[159:144]);
      end
@@ -252,7 +252,7 @@ above.
      case (status)
        STATUS_MATCH: begin
          if (!outstanding.exists(handle)) fail($sformatf("match for handle %0h, which is not posted", handle));
-@@ -839,9 +891,13 @@
+@@ -895,9 +947,13 @@
    // a header leaves the port at the edge before a cycle with hdr_ready high, and takes its slots there
    function automatic void port_step();
      if (port_slots.size() != 0 && port_transfer[0] <= cycle - 2 && hdr_ready === 1'b1) begin
@@ -266,7 +266,7 @@ above.
      end
      while (taken_edge.size() != 0 && taken_edge[0] <= cycle - 2) begin
        taken_settled += taken_slots.pop_front();
-@@ -859,17 +915,118 @@
+@@ -915,17 +971,118 @@
      return ring[0].message < 0;
    endfunction
  
@@ -387,7 +387,7 @@ above.
      if (front_reset()) begin
        if (crd_valid === 1'b1) begin
          credit_returns++;
-@@ -892,24 +1049,42 @@
+@@ -948,24 +1105,42 @@
      passed_total += passed;
      in_use = taken_settled - passed_total;
      total = withheld + passed;
@@ -442,7 +442,7 @@ above.
      if (count == SLOTS && ring_used != 0) fail("return of 256 with the ring not empty");
      if (credits > SLOTS) fail($sformatf("parser holds %0d credits", credits));
    endfunction
-@@ -919,6 +1094,7 @@
+@@ -975,6 +1150,7 @@
        if (ring[i].message == message) begin
          ring[i].released = 1;
          ring[i].released_at = cycle;
@@ -450,7 +450,7 @@ above.
          return;
        end
      fail($sformatf("delivery of message %0d, which holds no slots", message));
-@@ -939,8 +1115,14 @@
+@@ -995,8 +1171,14 @@
      ring.push_back(r);
      ring_used = SLOTS;
      withheld = 0;
@@ -465,7 +465,7 @@ above.
      taken_edge.delete();
      taken_slots.delete();
      taken_settled = 0;
-@@ -1338,6 +1520,7 @@
+@@ -1394,6 +1576,7 @@
      reset_low = 1;
      reset_fall_cycle = cycle;
      control_reserve = 0;
@@ -473,7 +473,7 @@ above.
      path.lose();
      restart_epoch();
  
-@@ -1385,6 +1568,7 @@
+@@ -1441,6 +1624,7 @@
      if (first_access_config) begin
        control_age_limit = 14;
        control_reserve = first_access_reserve;
@@ -481,7 +481,7 @@ above.
        item = config_item(8'd0, control_value(0));
        header_busy = 1;
        header_item = item;
-@@ -1478,6 +1662,7 @@
+@@ -1534,6 +1718,7 @@
    task automatic drain(string where, int limit = DRAIN_LIMIT);
      longint start;
      string reason;
@@ -489,7 +489,7 @@ above.
      start = cycle;
      while (!drained(reason)) begin
        @(negedge clk);
-@@ -1489,6 +1674,11 @@
+@@ -1545,6 +1730,11 @@
      end
      if (cycle - start > longest_drain) longest_drain = cycle - start;
      if (board.states.size() > most_states) most_states = board.states.size();
@@ -501,7 +501,7 @@ above.
    endtask
  
    // pacing only, until the ports have been idle for a few cycles
-@@ -1528,7 +1718,7 @@
+@@ -1584,7 +1774,7 @@
    endfunction
  
    function automatic bit [31:0] control_value(bit host_request);
@@ -510,7 +510,7 @@ above.
    endfunction
  
    function automatic void write_age_limit(int value);
-@@ -1574,6 +1764,10 @@
+@@ -1630,6 +1820,10 @@
               longest_drain, fences_seen);
      $display("RESERVE most withheld %0d, returns that ended the reserve %0d, eager messages sent as rendezvous %0d", withheld_most,
               reserve_releases, fallbacks);
@@ -521,7 +521,7 @@ above.
      $display("RESERVED sweeps with the bit written: %0d matched, %0d returned", sweep_matched, sweep_returned);
    endfunction
  
-@@ -2460,6 +2654,7 @@
+@@ -2791,6 +2985,7 @@
    endtask
  
    task automatic test_reserve();
@@ -529,7 +529,7 @@ above.
      test_host_ring();
      reserve_threshold(16'h0F00);
      reserve_burst(16'h0F10);
-@@ -2468,6 +2663,434 @@
+@@ -2799,6 +2994,434 @@
      reserve_reset(16'h0F40);
    endtask
  
@@ -964,7 +964,7 @@ above.
    // reserved contexts
  
    function automatic void write_reserve(bit value);
-@@ -2731,7 +3354,7 @@
+@@ -3062,7 +3685,7 @@
    function automatic void loose_end();
      host_keep_returns = 0;
      loose = 0;
@@ -973,7 +973,7 @@ above.
      proven_headers = board.log.headers.size();
      proven_commands = board.log.commands.size();
    endfunction
-@@ -3094,8 +3717,23 @@
+@@ -3457,8 +4080,23 @@
      drain("zero-length messages");
    endtask
  
@@ -997,7 +997,7 @@ above.
      for (int round = 0; round < 6; round++) begin
        random_traffic(250, 16'h0E00 + 16'(round * 16), 12, 25);
        if (rng.chance(40)) begin
-@@ -3111,7 +3749,14 @@
+@@ -3474,7 +4112,14 @@
          1: set_stalls(30, 5, 5, 40, 60);
          default: set_stalls(5, 30, 30, 95, 20);
        endcase
@@ -1013,7 +1013,7 @@ above.
      end
      drain("random traffic");
      write_age_limit(14);
-@@ -3170,7 +3815,22 @@
+@@ -3533,7 +4178,22 @@
      loose = 0;
      first_access_config = 0;
      control_reserve = 0;
@@ -1036,7 +1036,7 @@ above.
      most_states = 0;
      match_window = 0;
      match_window_cycles = 0;
-@@ -3201,6 +3861,8 @@
+@@ -3563,6 +4223,8 @@
      steady_cycles = 0;
      host_keep_returns = 0;
      host_think_cycles = 0;
@@ -1045,11 +1045,11 @@ above.
      delivery_beat = 0;
      receives_kept = 0;
      low_streak = 0;
-@@ -3275,6 +3937,7 @@
+@@ -3638,6 +4300,7 @@
        "host_list": test_host_list();
        "host_ring": test_host_ring();
        "reserve": test_reserve();
 +      "credit_reserve": test_credit_reserve();
        "reserved_context": test_reserved_context();
        "host_age": test_host_age();
-       "reset": test_reset();
+       "host_order": test_host_order();
