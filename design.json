@@ -29,13 +29,11 @@
     "seconds": 40,
     "plusargs": [
       "+test=workload",
-      "+test=ordering",
+      "+test=ordering +then=ring_held",
       "+test=wildcard",
-      "+test=host_list",
+      "+test=host_list +then=host_order",
       "+test=host_ring",
       "+test=host_age",
-      "+test=host_order",
-      "+test=ring_held",
       "+test=reset",
       "+test=backpressure",
       "+test=config",

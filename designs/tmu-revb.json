@@ -29,9 +29,9 @@
     "seconds": 40,
     "plusargs": [
       "+test=workload",
-      "+test=ordering",
+      "+test=ordering +then=ring_held",
       "+test=wildcard",
-      "+test=host_list",
+      "+test=host_list +then=host_order",
       "+test=reserve",
       "+test=host_age",
       "+test=reset",

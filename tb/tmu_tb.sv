@@ -2942,6 +2942,21 @@ module tmu_tb;
       "random": test_random();
       default: fail($sformatf("unknown test %s", test_name));
     endcase
+
+    // a short directed test may follow on the emptied block
+    begin : second_test
+      string then_name;
+      if ($value$plusargs("then=%s", then_name)) begin
+        drain("first test");
+        empty_block("first test");
+        test_name = {test_name, "+", then_name};
+        case (then_name)
+          "host_order": test_host_order();
+          "ring_held": test_ring_held();
+          default: fail($sformatf("unknown test %s", then_name));
+        endcase
+      end
+    end
     finish_run();
     report();
     $display("FIGURE cycles %0d", cycle);
