@@ -54,8 +54,8 @@ reason = "reserved fields of the header and command beats, which the interface s
 [[crossing]]
 scheme = "reset"
 from = ["rst_n"]
-modes = ["func"]
-reason = "the block reset is asynchronous at the pin and enters only the two-flop synchroniser"
+modes = ["func", "shift"]
+reason = "the block reset is asynchronous at the pin and enters only the two-flop synchroniser, in both modes since scan_en is timed free in scan shift"
 
 # scan shift: the north ports and the scan ports get the same 2 ns budget at 10 ns,
 # so that no port is left unconstrained in that mode
