@@ -241,12 +241,17 @@ if {[llength $and_inputs] != 6 || [cell_value [[$clear_driver getMaster] getName
     != ([dict get $and_columns A] & [dict get $and_columns B] & [dict get $and_columns C])} {
   error "eco: the reserve's complement comes from [[$clear_driver getMaster] getName], not a three-input AND"
 }
+# the flop's x1 output reaches the gate group through its own group's buffer, since the wire between the groups can
+# be over 100 um long
+set credit_reserve_far [eco_net eco3_credit_reserve_far]
+set buffer [spare_cell $group 1 BUFx2_ASAP7_75t_L]
+spare_wire $buffer [dict create A $credit_reserve_n Y $credit_reserve_far]
 set credit_reserve [eco_net eco3_credit_reserve]
 set inverter [spare_cell $gate_group 5 INVx1_ASAP7_75t_L]
-spare_wire $inverter [dict create A $credit_reserve_n Y $credit_reserve]
+spare_wire $inverter [dict create A $credit_reserve_far Y $credit_reserve]
 set gated [eco_net eco3_reserve]
 set nor [spare_cell $gate_group 12 NOR2x1_ASAP7_75t_L]
-spare_wire $nor [dict create A [lindex $clear_nets 0] B $credit_reserve_n Y $gated]
+spare_wire $nor [dict create A [lindex $clear_nets 0] B $credit_reserve_far Y $gated]
 set fast_reserve [eco_net eco3_reserve_early]
 set nand [spare_cell $gate_group 4 NAND3x1_ASAP7_75t_L]
 spare_wire $nand [dict create A [dict get $and_inputs A] B [dict get $and_inputs B] C [dict get $and_inputs C] Y $fast_reserve]

@@ -446,6 +446,86 @@ foreach iterm $free_loads {
 eco_cell AND2x2_ASAP7_75t_L eco2_list_space_gate [dict create A $free_any B $search_open Y $list_space]
 puts "eco: list_free_any from [$free_any getName], [llength $free_loads] loads"
 
+# synthesis can also read the list's fullness in parts: a gate that takes the free flags of groups of entries, which
+# together cover all eight, as its own inputs computes list_free_any inside itself, so each of those inputs is gated too
+set valid_names [dict values $valid_flags]
+set partial_free {}
+set region {}
+set pending [lmap name $valid_names { net_of $name QN }]
+while {[llength $pending]} {
+  set pending [lassign $pending net]
+  if {[dict exists $region [$net getName]]} continue
+  dict set region [$net getName] $net
+  foreach load [loads_of $net] {
+    set inst [$load getInst]
+    if {[is_register $inst]} continue
+    foreach iterm [$inst getITerms] {
+      if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL" && [cone_within [$iterm getNet] $valid_names]} {
+        lappend pending [$iterm getNet]
+      }
+    }
+  }
+}
+dict for {name net} $region {
+  if {$net eq $free_any} continue
+  set table [cone_table $net $valid_names]
+  # the free flag of a group of entries is low exactly when all of them are set
+  for {set subset 1} {$subset < 255} {incr subset} {
+    set terms {}
+    for {set entry 0} {$entry < 8} {incr entry} {
+      if {$subset & (1 << $entry)} {
+        lappend terms "\$valid$entry"
+      }
+    }
+    if {$table == [expected_table $valid_flags "~([join $terms { & }])"]} {
+      dict set partial_free $name $subset
+      break
+    }
+  }
+}
+set split_gates {}
+dict for {name subset} $partial_free {
+  foreach load [loads_of [dict get $region $name]] {
+    set inst [$load getInst]
+    set output ""
+    foreach iterm [$inst getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set output [$iterm getNet]
+      }
+    }
+    if {[is_register $inst] || $output eq "" || $output eq "NULL" || [dict exists $region [$output getName]]} continue
+    dict lappend split_gates [$inst getName] [list $load $subset]
+  }
+}
+set split_inputs 0
+dict for {gate inputs} $split_gates {
+  set covered 0
+  foreach input $inputs {
+    set covered [expr {$covered | [lindex $input 1]}]
+  }
+  if {$covered != 255} continue
+  set output ""
+  foreach iterm [[[ord::get_db_block] findInst $gate] getITerms] {
+    if {[$iterm isOutputSignal]} {
+      set output [$iterm getNet]
+    }
+  }
+  foreach sink [cone_sinks $output] {
+    if {![regexp {^u_match_engine\.(\w+)} $sink -> register] || $register ni [concat $store_registers decision_insert_list_index]} {
+      error "eco: $gate reads the list's fullness in parts and reaches $sink"
+    }
+  }
+  foreach input $inputs {
+    lassign $input pin subset
+    set part [$pin getNet]
+    set gated [eco_net eco2_list_space_part_$split_inputs]
+    eco_move $pin $gated
+    eco_cell AND2x2_ASAP7_75t_L eco2_list_space_part_${split_inputs}_gate [dict create A $part B $search_open Y $gated]
+    incr split_inputs
+  }
+  puts "eco: $gate reads the list's fullness in [llength $inputs] parts, each gated"
+}
+
 # sweep candidates dropped at the final operation
 # keep is low at a valid stage 1 of SLOT_FINAL (3) in a reserved search
 set stage1 [dict create valid [find_register {u_match_engine.stage1_valid$_DFF_P_}]]
