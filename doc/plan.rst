@@ -687,11 +687,11 @@ are the gates of their scripts.
    * - buffer
      - 0
      - 0
-     - 0
+     - 1
      - 1 (BUFx2)
    * - two-input AND, NAND
      - 9
-     - 2
+     - 4
      - 2
      - 2 (NAND2x1, NAND2x2)
    * - two-input OR, NOR
@@ -800,27 +800,28 @@ no cell. Fill stays as it is. Every changed net keeps its old wires, and
 only what the change needs is cut or routed, so that as few masks as
 possible change.
 
-Where a net lost a pin, its wires are cut back from that pin, one leaf at
-a time, until they reach a kept pin, a branch point or a via to a layer
-that is not cut. Such a via keeps the wire that lands on it, because the
-extraction refuses metal that reaches no pin. The cut is refused if a
-kept shape lies within the 18 nm spacing of a lost pin, which belongs to
-another net after the change. New nets are routed whole, and a net that
-gains pins gets a branch from its gained pins to the kept pin nearest
-them, because the router cannot add a branch to a wire that it keeps.
-Both are routed on M2 and M3 alone, in a scratch copy of the layout in
-which every other net is held as fixed shapes and the kept wires of a
-branched net as those of a stand-in net, so that the new routes keep
+A changed net whose wires lie on the cut layers alone is routed again
+whole. Where a net that reaches higher lost a pin, its wires are cut back
+from that pin, one leaf at a time, until they reach a kept pin, a branch
+point or a via to a layer that is not cut. Such a via keeps the wire that
+lands on it, because the extraction refuses metal that reaches no pin.
+The cut is refused if a kept shape lies within the 18 nm spacing of a
+lost pin, which belongs to another net after the change. New nets are
+routed whole, and a net that gains pins gets a branch from its gained
+pins to its kept driver, because the router cannot add a branch to a
+wire that it keeps and an old via can cover a small input pin. All are
+routed on M2 and M3 alone, in a scratch copy of the layout in which every
+other net is held as fixed shapes, patches included, and the kept wires
+of a branched net as those of a stand-in net, so that the new routes keep
 their spacing to them. The routes are then copied into the layout beside
 the kept wires, so the router cannot move a neighbour.
 
-For revision C, cutting on M1 to M3 alone was refused. The old wire of
-context bit 10 ran on M2 to within 9 nm of a D pin that it lost, and the
-piece between held the net's M4 wire to the flops that it no longer
-drives, so M4 is cut as well. The masks that change are M1 to M4 and V1
-to V3, and M5 to M9 and V4 to V9 stay as they were (run revc-eco-02). The
-cut leaves 48 dead ends on three nets, old wires on M4 to M7 that lead to
-no pin. They are in the extracted parasitics, and therefore in the timing.
+For revision C the cut layers are M1 to M5. With M1 to M4 the one wire
+still cut on M4 ended within the end-of-line spacing of a VDD via stack.
+The masks that change are M1 to M5 and V1 to V4, and M6 to M9 and V5 to
+V9 stay as they were (run revc-eco-03). The cut leaves 18 dead ends on
+two nets, old wires on M1 to M6 that lead to no pin. They are in the
+extracted parasitics, and therefore in the timing.
 
 List size
 ---------
