@@ -119,9 +119,7 @@ own-checks:
 	  exit $$status
 
 # the reference pin of each hand-off constraint file is the one that the sign-off command timed its mode and corner
-# with, and the check fails on a file that names another register
-HANDOFF_DIR ?= $(BUILD)/handoff
-CHECK_SIGNOFF_DIR ?= $(BUILD)/signoff/tmu
+# with, so that the views belong to that sign-off run, and the check fails on a file that names another register
 REFERENCE_PAIRS = $(foreach mode,func shift,--pair $(HANDOFF_DIR)/tmu_$(mode)_slow.sdc $(CHECK_SIGNOFF_DIR)/timing/$(mode)/SS/effective.sdc \
   --pair $(HANDOFF_DIR)/tmu_$(mode)_fast.sdc $(CHECK_SIGNOFF_DIR)/timing/$(mode)/FF/effective.sdc)
 check-reference-pin:
