@@ -70,16 +70,20 @@ $(FLOW_DIR)/6_final.gds: $(FLOW_DIR)/6_final.def $(call layout_sources,gds)
 # hand-off views: one session for the corner-free views, and one for each mode and corner (that corner alone
 # loaded) for the timing models and the constraints
 HANDOFF_DIR ?= $(BUILD)/handoff
+CHECK_SIGNOFF_DIR ?= $(BUILD)/signoff/tmu
 SOURCES_handoff = flow/handoff.tcl $(LAYOUT_COMMON) $(SHIFT_SDC)
+# the sign-off command's constraints of each mode and corner, from which the views take their reference pin
+signoff_constraints = $(CHECK_SIGNOFF_DIR)/timing/$(1)/$(if $(filter slow,$(2)),SS,FF)/effective.sdc
+HANDOFF_REFERENCES = $(foreach mode,func shift,$(foreach corner,slow fast,$(call signoff_constraints,$(mode),$(corner))))
 handoff_step = $(call layout_logged,FLOW_BUILD=$(REVISION_DIR) FUNC_SDC=$(FUNC_SDC) $(2) FLOW_INPUT=$(REVISION_DIR)/6_final.def HANDOFF_DIR=$(HANDOFF_DIR) HANDOFF_STEP=$(1) \
   $(PINNED) laypnr -threads $(THREADS) -exit flow/handoff.tcl,$(HANDOFF_DIR)/$(1).log)
 hand-off: $(HANDOFF_DIR)/tmu_fast.lib
-$(HANDOFF_DIR)/tmu_fast.lib: $(REVISION_DIR)/6_final.gds $(call layout_sources,handoff)
+$(HANDOFF_DIR)/tmu_fast.lib: $(REVISION_DIR)/6_final.gds $(call layout_sources,handoff) $(HANDOFF_REFERENCES)
 	rm -rf $(HANDOFF_DIR) && mkdir -p $(HANDOFF_DIR)
 	$(call handoff_step,views,)
-	$(call handoff_step,func_slow,)
-	$(call handoff_step,func_fast,)
-	$(call handoff_step,shift_slow,FUNC_SDC=$(SHIFT_SDC))
-	$(call handoff_step,shift_fast,FUNC_SDC=$(SHIFT_SDC))
+	$(call handoff_step,func_slow,HANDOFF_REFERENCE=$(call signoff_constraints,func,slow))
+	$(call handoff_step,func_fast,HANDOFF_REFERENCE=$(call signoff_constraints,func,fast))
+	$(call handoff_step,shift_slow,FUNC_SDC=$(SHIFT_SDC) HANDOFF_REFERENCE=$(call signoff_constraints,shift,slow))
+	$(call handoff_step,shift_fast,FUNC_SDC=$(SHIFT_SDC) HANDOFF_REFERENCE=$(call signoff_constraints,shift,fast))
 	grep -h '^handoff' $(HANDOFF_DIR)/*.log
 	ls -l $(HANDOFF_DIR)
