@@ -3,36 +3,36 @@ tmu,bench_cycles,15243
 tmu,bench_header_latency_cycles,7
 tmu,bench_match_mops,468.7
 tmu,bench_payload_gbps,480
-tmu,cell_area_um2,11114
+tmu,cell_area_um2,11185.9
 tmu,core_area_um2,58067.5
 tmu,die_area_um2,59158.6
 tmu,excepted_endpoints,68
-tmu,exceptions,10
-tmu,hold_slack_ns,0.007343
+tmu,exceptions,9
+tmu,hold_slack_ns,0.000906
 tmu,max_delays_ns,1.566
 tmu,period_ns,1.06667
-tmu,power_mw,110.003
-tmu,setup_slack_ns,0.126711
-tmu,synth_cells,54317
-tmu,timed_endpoints,70606
-tmu,wire_length_um,796425
+tmu,power_mw,109.879
+tmu,setup_slack_ns,0.094934
+tmu,synth_cells,54591
+tmu,timed_endpoints,87597
+tmu,wire_length_um,788627
 tmu-revb,bench_cycles,15243
 tmu-revb,bench_header_latency_cycles,7
 tmu-revb,bench_match_mops,468.7
 tmu-revb,bench_payload_gbps,480
-tmu-revb,cell_area_um2,11130.4
+tmu-revb,cell_area_um2,11202.8
 tmu-revb,core_area_um2,58067.5
 tmu-revb,die_area_um2,59158.6
 tmu-revb,excepted_endpoints,68
-tmu-revb,exceptions,10
-tmu-revb,hold_slack_ns,0.00736
+tmu-revb,exceptions,9
+tmu-revb,hold_slack_ns,0.001569
 tmu-revb,max_delays_ns,1.566
 tmu-revb,period_ns,1.06667
-tmu-revb,power_mw,110.022
-tmu-revb,setup_slack_ns,0.120853
-tmu-revb,synth_cells,53914
-tmu-revb,timed_endpoints,70610
-tmu-revb,wire_length_um,797859
+tmu-revb,power_mw,109.898
+tmu-revb,setup_slack_ns,0.099833
+tmu-revb,synth_cells,54354
+tmu-revb,timed_endpoints,87602
+tmu-revb,wire_length_um,790216
 tmu-revc,bench_cycles,15243
 tmu-revc,bench_header_latency_cycles,7
 tmu-revc,bench_match_mops,468.7
