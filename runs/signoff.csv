@@ -37,16 +37,16 @@ tmu-revc,bench_cycles,15243
 tmu-revc,bench_header_latency_cycles,7
 tmu-revc,bench_match_mops,468.7
 tmu-revc,bench_payload_gbps,480
-tmu-revc,cell_area_um2,11130.4
+tmu-revc,cell_area_um2,11202.8
 tmu-revc,core_area_um2,58067.5
 tmu-revc,die_area_um2,59158.6
 tmu-revc,excepted_endpoints,68
-tmu-revc,exceptions,10
-tmu-revc,hold_slack_ns,0.00736
+tmu-revc,exceptions,9
+tmu-revc,hold_slack_ns,0.00157
 tmu-revc,max_delays_ns,1.566
 tmu-revc,period_ns,1.06667
-tmu-revc,power_mw,110.022
-tmu-revc,setup_slack_ns,0.120845
-tmu-revc,synth_cells,54783
-tmu-revc,timed_endpoints,70612
-tmu-revc,wire_length_um,798241
+tmu-revc,power_mw,109.898
+tmu-revc,setup_slack_ns,0.099802
+tmu-revc,synth_cells,54682
+tmu-revc,timed_endpoints,87604
+tmu-revc,wire_length_um,790700
