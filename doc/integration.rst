@@ -33,27 +33,25 @@ abstract and the pin order are the same for all.
        threshold layers over the whole block
    * - ``tmu_slow.lib``, ``tmu_fast.lib``
      - timing models at SS (0.63 V) and FF, with the clock tree and the
-       extracted wires of the block inside, each written in a session
-       that loads its own corner alone
+       extracted wires of the block inside
    * - ``tmu.v``
      - the final netlist, without fill and tap cells
    * - ``tmu.spef``
      - parasitics extracted from the final layout
-   * - ``tmu_func.sdc``, ``tmu_shift.sdc``
-     - the block's constraints in the functional and scan-shift modes,
-       with the port budgets worked out on the built tree
+   * - ``tmu_func_slow.sdc``, ``tmu_func_fast.sdc``,
+       ``tmu_shift_slow.sdc``, ``tmu_shift_fast.sdc``
+     - the block's constraints in the functional and scan-shift modes at
+       SS and FF, with the port budgets counted from the register nearest
+       the mean clock arrival of that corner on the extracted tree
    * - ``tmu_pin_order.txt``
      - the as-built pin order of every edge, west to east, written from
        the final layout; it equals the committed ``doc/pin_order.txt``
 
-Views written before this was so (release 1.0 as first declared, on
-commit 28bb0a8) were made in sessions that loaded both corners: their
-FF model gave the SS minimum period of the clock (985.4 ps for the base
-and 1,019.2 ps for revision B, where the FF corner alone gives 571.1 ps);
-every port arc and every other view was the same, byte for byte. The
-views of both revisions were written again from the final layouts of runs
-signoff-06 and signoff-revb-01 and compared so. Leaving out the
-constraints' driving cells changed no arc of either base model.
+Each corner's timing model and constraints are written in a session that
+loads that corner alone, after the extracted wires, as the sign-off
+command times each corner. The reference pin of each constraint file is
+the one with which the sign-off command timed that mode and corner
+(``make check-reference-pin``).
 
 The timing models leave out the block's path exceptions that use
 ``-through`` or ``-to``, so they may be slightly pessimistic. Paths through
@@ -83,10 +81,10 @@ interleaved. The block was signed off with each rail fed from bump pads about
 both directions (``VDD`` pads centred at x, y = 25 + 50i, 25 + 50j um,
 ``VSS`` at 50 + 50i, 50 + 50j um), with each M9 strap of the rail fed
 along its length under each pad. The static drop with these feeds is
-1.05% on ``VDD`` and 1.86% on ``VSS``, against 3%, at 109.4 mW on the
+1.10% on ``VDD`` and 1.86% on ``VSS``, against 3%, at 109.9 mW on the
 workload at the typical corner, of which the SRAMs take the 5 mW per
-macro of the specification's estimate (run signoff-06; revision B gives
-the same). A chip grid that feeds the block
+macro of the specification's estimate (run signoff-17; revisions B and C
+give the same to within 0.01%). A chip grid that feeds the block
 from fewer points must take the drop again.
 
 Clock
@@ -103,21 +101,21 @@ balances against, is:
      - Mean register arrival
      - Register skew
    * - SS
-     - 370 ps
-     - 31 ps
+     - 394 ps
+     - 61 ps
    * - TT
-     - 272 ps
+     - 288 ps
      - not reported
    * - FF
-     - 217 ps
-     - 24 ps
+     - 229 ps
+     - 37 ps
 
-The mean arrivals are the sign-off command's (run signoff-08, the base
-with the spare field), the skews those of the final layout's own report;
-the spare flops are among the registers. The interface registers along
-the north edge lie within 12 ps of the mean at SS and 8 ps at FF. The
-twelve SRAM clock pins are on an early branch, 102 to 118 ps ahead of the
-mean at FF, which the chip does not see. Revisions B and C keep the tree
+The mean arrivals are the sign-off command's (run signoff-17, the base),
+the skews those of the final layout's own report; the spare flops are
+among the registers. The interface registers along the north edge lie
+within 18 ps of the mean at SS and 13 ps at FF. The twelve SRAM clock
+pins are on an early branch, 113 to 129 ps ahead of the mean at FF, which
+the chip does not see. Revisions B and C keep the tree
 as built: revision B's one new register joins an existing clock gate's
 leaf, and revision C's flop is a spare flop already on the tree.
 
@@ -159,7 +157,7 @@ Hold margins
 
 The minimum input and output delays are 0 ps from the mean arrival, as
 the specification gives them. The block keeps these hold margins on its
-own extracted wires (``make hold-margins``, run signoff-06), which the
+own extracted wires (``make hold-margins``, run signoff-17), which the
 chip's flat timing starts from; a block's hold inside flat timing of the
 whole chip can read a few picoseconds worse than alone.
 
@@ -170,26 +168,27 @@ whole chip can read a few picoseconds worse than alone.
      - FF
      - SS
    * - north inputs to their registers
-     - 12.1 ps
-     - 37.7 ps
+     - 11.5 ps
+     - 35.0 ps
    * - registers to north outputs
-     - 34.4 ps
-     - 70.4 ps
+     - 34.6 ps
+     - 73.2 ps
    * - register to register, functional mode
-     - 8.6 ps
-     - 10.5 ps
+     - 2.1 ps
+     - 18.0 ps
    * - SRAM inputs
-     - 79.3 ps
-     - 185.7 ps
+     - 85.3 ps
+     - 200.0 ps
    * - scan inputs to the first flop of each chain, scan shift
-     - 53.6 ps
-     - 101.9 ps
+     - 41.5 ps
+     - 80.7 ps
    * - register to register, scan shift
-     - 9.3 ps
-     - 28.8 ps
+     - 2.1 ps
+     - 18.0 ps
 
 The sign-off command, with its own extraction, reads the worst hold of
-the base block as 8.3 ps at FF in both modes. A north input that loads
+the base block as 0.9 ps at FF in both modes, on the scan link from a
+spare flop to the next flop of its chain. A north input that loads
 one register has a delay cell as its port buffer, so its hold margin does
 not rest on the chip's wire to the pin.
 
@@ -211,6 +210,15 @@ with ``scan_en`` high. The 64 spare flops are among them, four a chain.
 chain order is that of the netlist: each chain runs through its flops one
 clock leaf at a time. In revision B one chain holds one flop more. In
 the functional mode ``scan_en`` must be held low.
+
+In scan shift ``scan_en`` is timed like the other test ports, to every
+scan flop's SE pin and every clock gate's test enable, as changing from
+the rising edge of ``clk`` (at the mean register arrival) up to 2 ns
+after it. Its farthest pin settles 1.15 ns after a change at the
+``scan_en`` pin at SS, so a change must reach the pin at least 0.93 ns
+before the rising edge at the ``clk`` pin that is to shift or capture
+with the new value; within the 2 ns budget 6.7 ns are left at SS (the
+flow's timing of the final base, run field-06).
 
 Revision B
 ----------
@@ -243,12 +251,11 @@ read in the base block already, so the list of unread inputs is the
 same for both revisions.
 
 Timing of revision B is the base block's except on the paths that the
-ECOs touched: its worst setup slack at SS is 120.9 ps against the base's
-126.7 ps (runs signoff-revb-02 and signoff-08), and the credit reserve's
-paths from ``head_q`` into the ring manager's free count keep more after
-the first step's sizing repair. Hold, the port budgets and the clock
-figures are those of the base block, and revision C's are those of
-revision B (run signoff-revc-01).
+ECOs touched: its worst setup slack at SS is 99.8 ps against the base's
+94.9 ps, and its worst hold at FF 1.6 ps against 0.9 ps (run signoff-17).
+The port budgets and the clock figures are those of the base block.
+Revision C's worst setup and hold are 99.8 ps and 1.6 ps (run
+signoff-17).
 
 Revision C
 ----------
@@ -302,10 +309,12 @@ the order of the group's two rows, the flop being ``spare_NN_0``.
 A metal-only change rewires spare cells and adds, removes, moves and
 resizes no cell, so the base layers, the fill and the clock tree stay
 (``make revc-eco`` is the example). A spare flop keeps its clock and its
-place on its scan chain and takes a new data input. The changed nets keep
-their old wires, so the masks that change are those of the layers on
-which these wires are cut back from the pins that they lost or new wires
-are added. Revision C uses 12 cells of three groups and changes M1 to M4
-and V1 to V3. For the chip the views of the block change in timing and
-netlist only: outline, pins, obstructions and the grid stay as they are.
+place on its scan chain and takes a new data input. A changed net wired
+on the lower layers alone is routed again whole; one that reaches higher
+keeps its old wire, cut back from the pins that it lost, and gains a
+branch from its driver to its new pins. The masks that change are those
+of the layers on which wires are cut or added. Revision C uses 13 cells
+of three groups and changes M1 to M5 and V1 to V4. For the chip the
+views of the block change in timing and netlist only: outline, pins,
+obstructions and the grid stay as they are.
 
