@@ -56,3 +56,10 @@ revc-eco-02,2026-12-22,62df4e4,eco,106.7,0.0,8.0,0,0,-
 signoff-12,2026-12-22,62df4e4,signoff-record,120.8,0.0,7.4,0,0,11130
 signoff-13,2026-12-22,62df4e4,signoff,120.8,0.0,7.4,0,0,11130
 signoff-14,2026-12-22,69fd84f,signoff,120.8,0.0,7.4,0,0,11130
+order-01,2026-12-23,4b2c441,bench,-,-,-,-,-,-
+field-06,2026-12-23,be1c747,finish,88.7,0.0,2.0,0,0,11176
+revc-eco-03,2026-12-23,de03098,eco,90.2,0.0,2.6,0,0,-
+signoff-15-revc,2026-12-23,be1c747,signoff-failed,73.7,0.0,1.6,0,0,11203
+signoff-16,2026-12-23,be1c747,signoff-record,94.9,0.0,0.9,0,0,11186
+signoff-16-revb,2026-12-23,de03098,signoff-record,99.8,0.0,1.6,0,0,11203
+signoff-16-revc,2026-12-23,7865052,signoff-record,99.8,0.0,1.6,0,0,11203
