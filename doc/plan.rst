@@ -302,8 +302,15 @@ Mode        ``clk`` period           ``scan_en``   Timed
 ==========  =======================  ============  ==========================
 ``func``    1,066.67 ps (937.5 MHz)  0             every register, SRAM and
                                                    port path, at SS and FF
-``shift``   10 ns (100 MHz)          1             scan chains, clock gates
+``shift``   10 ns (100 MHz)          timed         scan chains, clock gates,
+                                                   ``scan_en`` to every SE
+                                                   and TE pin, capture
+                                                   through D
 ==========  =======================  ============  ==========================
+
+In ``shift`` the constraints leave ``scan_en`` free with the 2 ns budget
+of the other test ports, so its net to every scan flop and clock gate is
+timed, and so are the capture paths through D at the test clock.
 
 ``rst_n`` may fall at any time. It enters the two-flop synchroniser
 ``tmu_reset_sync``, whose output is distributed as a synchronous reset
