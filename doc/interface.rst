@@ -357,8 +357,9 @@ to be taken up. With ``dlv_ready`` held low the block therefore gives nine
 such completions where every message has four beats or more, ten where
 they have two or three, and twelve where they have one, and holds the
 next until delivery takes up another message. The completions behind a
-held one wait as well, and no operation issues while seven or more
-completions wait.
+held one wait as well. Operations stop issuing while completions wait, at
+a number that is not specified; with ``cpl_ready`` held low the block
+holds at most eleven completions, the offered one included.
 
 While ``dlv_valid`` is low, ``dlv_data`` and ``dlv_last`` carry no
 transfer but follow the read side of the ring. Each of the two banks

@@ -66,3 +66,4 @@ signoff-16-revc,2026-12-23,7865052,signoff-record,99.8,0.0,1.6,0,0,11203
 signoff-17,2026-12-23,6255124,signoff,94.9,0.0,0.9,0,0,11186
 signoff-17-revb,2026-12-23,b0639b6,signoff,99.8,0.0,1.6,0,0,11203
 signoff-17-revc,2026-12-23,a54be7b,signoff,99.8,0.0,1.6,0,0,11203
+cpl-hold-01,2026-12-23,3b2fe7f,bench,-,-,-,-,-,-
